@@ -24,12 +24,19 @@ run = $(1) >> $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global_place place picture check-floorplan ci-checks ci-flow FORCE
+.PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds views
+.PHONY: picture check-floorplan ci-checks ci-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,6 +93,89 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call run,$(OPENROAD) flow/place.tcl,$(BUILD)/place.log)
 	@grep -E "^place:" $(BUILD)/place.log
 
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	@$(STAMP) --sections Design Placement Routing "Clock tree" --files $(BUILD)/place.odb \
+	  constraints/func.sdc constraints/shift.sdc flow/cts.tcl flow/shift_hold.tcl flow/cts_report.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	@rm -f $(BUILD)/cts.log
+	$(call run,$(OPENROAD) flow/cts.tcl,$(BUILD)/cts.log)
+	$(call run,$(OPENROAD) flow/shift_hold.tcl,$(BUILD)/cts.log)
+	$(call run,$(OPENROAD) flow/cts_report.tcl,$(BUILD)/cts.log)
+	@grep -E "^cts:|^shift_hold:" $(BUILD)/cts.log
+
+# ----------------------------------------------------------------------------
+# Routing, the routed-database ECO and the final views
+# ----------------------------------------------------------------------------
+
+ROUTE_SECTIONS := Design Routing "Clock tree" "Route and finish"
+
+$(BUILD)/global_route.stamp: $(BUILD)/cts.odb FORCE
+	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/cts.odb constraints/func.sdc flow/global_route.tcl
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	@rm -f $(BUILD)/global_route.log
+	$(call run,$(OPENROAD) flow/global_route.tcl,$(BUILD)/global_route.log)
+	@grep -E "^global_route:|overflow" $(BUILD)/global_route.log | tail -n 5
+
+$(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/global_route.odb flow/detail_route.tcl
+
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
+	@rm -f $(BUILD)/detail_route.log
+	$(call run,$(OPENROAD) flow/detail_route.tcl,$(BUILD)/detail_route.log)
+	@grep -E "^detail_route:" $(BUILD)/detail_route.log
+
+$(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/detail_route.odb constraints/func.sdc flow/eco.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	@rm -f $(BUILD)/eco.log
+	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log)
+	@grep -E "^eco:" $(BUILD)/eco.log
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
+	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/eco.odb constraints/func.sdc flow/finish.tcl
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	@rm -f $(BUILD)/finish.log
+	$(call run,$(OPENROAD) flow/finish.tcl,$(BUILD)/finish.log)
+	@grep -E "^finish:" $(BUILD)/finish.log
+
+# GDS: the DEF with the kit's cell layouts, through the platform's stream
+# script and a run-time copy of its layer technology, whose LEF path is
+# made absolute. The fakeram macros have no layout and stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS     := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*/\([^/]*\.lef\)</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/\1</lef-files>|' $< > $@
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(BUILD)/gds.log)
+
+# Hand-off views: GDS, abstract, Liberty by corner (one session each),
+# netlist, parasitics and the constraints of both modes
+VIEWS := $(BUILD)/views
+CORNERS := SS TT FF
+
+views: $(BUILD)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/$(DESIGN).lef $(BUILD)/final.v $(BUILD)/$(DESIGN).spef $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/timing_model.tcl
+	@mkdir -p $(VIEWS)
+	$(call run,CORNER=$* $(OPENROAD) flow/timing_model.tcl,$(BUILD)/timing_model_$*.log)
+
 picture: $(BUILD)/place.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
@@ -127,4 +217,4 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci

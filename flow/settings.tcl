@@ -189,6 +189,52 @@ set scan_chains      16
 set scan_clock_chains {clk 15 apb_pclk 1}
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing views at several corners in one session, each corner named as the
+# kit's Liberty files end. The macros' typical view serves every corner.
+proc read_corner_views {flavours corners} {
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour $flavours {
+      foreach file [cell_liberty $flavour $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach file $::macro_liberty {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Setup is repaired at SS and hold at SS and FF. SLVT joins the repair cells
+# here, with RVT for the SDC's port driver.
+set cts_flavours     {L SL R}
+set cts_corners      {SS FF}
+set cts_dont_use     {
+  *_ASAP7_75t_R
+  *xp*_ASAP7_75t_*      *x1p*_ASAP7_75t_*
+  SDF*_ASAP7_75t_*      ICG*_ASAP7_75t_*      DFFHQx4_ASAP7_75t_*
+  DFFLQ*_ASAP7_75t_*    DHL*_ASAP7_75t_*      DLL*_ASAP7_75t_*
+}
+
+# The delay cells are the one exception to the platform's bar on xp cells,
+# so hold repair needs fewer buffers
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's average layer
+set clock_rc_layer   M5
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer  BUFx12f_ASAP7_75t_L
+
+# The fakeram hold times need about 50 ps at every corner
+set setup_margin     10.0
+set hold_margin      10.0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -196,3 +242,19 @@ set signal_layer_min M2
 set signal_layer_max M7
 set clock_layer_min  M5
 set power_layers     {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Route and finish
+# ----------------------------------------------------------------------------
+
+# Routing resources held back from the global router on every signal layer
+set route_adjustment 0.25
+set route_end_iteration 64
+
+# Cells without logic, left out of the final netlist
+set physical_cells   {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
+
+set filler_cells     {
+  DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L   DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L   DECAPx1_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+}

@@ -26,6 +26,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
 
+# Inputs that the design does not read
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded; a transfer is decoded in its setup phase and completed by the slave's own state, so apb_penable is not needed"
+
 # Macros
 [[macro]]
 name = "fakeram_256x128"
@@ -36,3 +42,35 @@ name = "fakeram_256x64"
 # Power
 [power]
 workload = "test=workload,seed=1"
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg"]
+modes  = ["func"]
+reason = "core reset, asserted at any time and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_reset_sync.stage1_reg", "u_apb_reset_sync.stage2_reg"]
+modes  = ["func"]
+reason = "APB reset, asserted at any time and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_reg", "u_apb.acknowledge_reg", "reset_apb_core_reg"]
+reason = "four-phase request and acknowledge of the APB handshake, and the core's reset state seen by the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.cfg_sets[*]_reg", "u_apb.request_word[*]_reg", "u_apb.request_commit_reg"]
+to     = ["u_seq.committed[*]_reg", "u_apb.core_rdata[*]_reg", "u_apb.core_state[*]_reg", "u_apb.ct_addr[*]_reg", "u_apb.commit_copy_reg"]
+reason = "configuration sets, request word and kind, held stable from the request until the acknowledge returns; the core samples them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.core_rdata[*]_reg"]
+to     = ["u_apb.apb_prdata[*]_reg"]
+reason = "read data, held from the acknowledge until the next request; the APB side samples it on the synchronized acknowledge"
