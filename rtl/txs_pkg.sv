@@ -13,7 +13,7 @@ package txs_pkg;
   localparam int PRED_DEPTH  = 3;
   localparam int FWD_DEPTH4  = 4;
   localparam int FWD_DEPTH8  = 8;
-  localparam int QUANT_DEPTH = 3;
+  localparam int QUANT_DEPTH = 4;
   localparam int DEQ_DEPTH   = 2;
   localparam int INV_DEPTH4  = 4;
   localparam int INV_DEPTH8  = 9;

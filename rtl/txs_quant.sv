@@ -30,16 +30,18 @@ module txs_quant
   output logic [6:0]         nonzero
 );
 
-  // The structure below is three quantizer stages and three rate stages
-  if (QUANT_DEPTH != 3 || RATE_DEPTH != 3) begin : g_depth_check
-    $error("txs_quant is built for QUANT_DEPTH = 3 and RATE_DEPTH = 3");
+  // The structure below is four quantizer stages and three rate stages
+  if (QUANT_DEPTH != 4 || RATE_DEPTH != 3) begin : g_depth_check
+    $error("txs_quant is built for QUANT_DEPTH = 4 and RATE_DEPTH = 3");
   end
 
-  // The product is kept as two carry-save rows between stages 2 and 3, so
-  // stage 2 holds the partial products and their 3:2 tree and stage 3 the
-  // carry propagate adder.
-  localparam int WIDTH = 34;
-  localparam int ROWS  = 10;
+  // The product a q is the sum of eight rows, one per radix-4 digit of a, each
+  // selecting 0, q, 2q or 3q, and a ninth row holding the rounding. Stage 2
+  // reduces the nine rows to a carry-save pair, stage 3 adds the pair and
+  // stage 4 clamps and signs the level.
+  localparam int WIDTH  = 32;
+  localparam int DIGITS = 8;
+  localparam int ROWS   = DIGITS + 1;
 
   typedef logic [WIDTH-1:0] row_t;
   typedef row_t             rows_t [ROWS];
@@ -49,14 +51,12 @@ module txs_quant
     row_t carry;
   } pair_t;
 
-  // Radix-4 Booth digit of the step, recoded in stage 1
+  // One-hot radix-4 digit of the magnitude, all zero for digit 0
   typedef struct packed {
-    logic negative;
     logic one;
     logic two;
+    logic three;
   } digit_t;
-
-  localparam int DIGITS = 9;
 
   typedef digit_t digits_t [DIGITS];
 
@@ -65,47 +65,57 @@ module txs_quant
   // ==========================================================================
 
   // The steps and rounding are static within a block. One copy per lane keeps
-  // each flop's fanout to one multiplier.
-  logic [15:0] lane_qmul_dc;
-  logic [15:0] lane_qmul_ac [LANES];
-  logic [7:0]  lane_round   [LANES];
+  // each flop's fanout to one multiplier. The triple step is formed a cycle
+  // after the copy, so a new configuration must reach the ports two cycles
+  // before the first coefficient that uses it. The sequencer applies it at the
+  // block start, many cycles ahead of the first row pass.
+  logic [15:0] lane_step_dc;
+  logic [17:0] lane_triple_dc;
+  logic [15:0] lane_step   [LANES];
+  logic [17:0] lane_triple [LANES];
+  logic [7:0]  lane_round  [LANES];
 
   always_ff @(posedge clk) begin
-    lane_qmul_dc <= qmul_dc;
+    lane_step_dc   <= qmul_dc;
+    lane_triple_dc <= 18'(lane_step_dc) + 18'({lane_step_dc, 1'b0});
     for (int j = 0; j < LANES; j++) begin
-      lane_qmul_ac[j] <= qmul_ac;
-      lane_round[j]   <= round;
+      lane_step[j]   <= qmul_ac;
+      lane_triple[j] <= 18'(lane_step[j]) + 18'({lane_step[j], 1'b0});
+      lane_round[j]  <= round;
     end
   end
 
   // ==========================================================================
-  // Stage 1: magnitude and step select
+  // Stage 1: magnitude digits and step select
   // ==========================================================================
 
   logic        stage1_valid;
   tag_t        stage1_tag;
-  logic [15:0] stage1_magnitude [LANES];
-  logic        stage1_negative  [LANES];
-  digits_t     stage1_digits    [LANES];
+  digits_t     stage1_digits   [LANES];
+  logic        stage1_negative [LANES];
+  logic [15:0] stage1_first_step;
+  logic [17:0] stage1_first_triple;
 
   logic        dc_beat;
 
   assign dc_beat = tag.index == 3'd0 && tag.part == 2'd0;
 
+  // Only lane 0 carries position 0
   always_ff @(posedge clk) begin
-    stage1_tag <= tag;
+    stage1_tag          <= tag;
+    stage1_first_step   <= dc_beat ? lane_step_dc : lane_step[0];
+    stage1_first_triple <= dc_beat ? lane_triple_dc : lane_triple[0];
     for (int j = 0; j < LANES; j++) begin
       logic [17:0] magnitude;
 
       magnitude = coef[j] < 0 ? 18'(-coef[j]) : 18'(coef[j]);
-      stage1_magnitude[j] <= magnitude > 18'd65535 ? 16'hFFFF : magnitude[15:0];
-      stage1_negative[j]  <= coef[j] < 0;
-      stage1_digits[j]    <= booth_digits((j == 0 && dc_beat) ? lane_qmul_dc : lane_qmul_ac[j]);
+      stage1_digits[j]   <= radix4_digits(magnitude > 18'd65535 ? 16'hFFFF : magnitude[15:0]);
+      stage1_negative[j] <= coef[j] < 0;
     end
   end
 
   // ==========================================================================
-  // Stage 2: partial products and their 3:2 tree
+  // Stage 2: digit rows and their 3:2 tree
   // ==========================================================================
 
   logic        stage2_valid;
@@ -116,41 +126,50 @@ module txs_quant
   always_ff @(posedge clk) begin
     stage2_tag <= stage1_tag;
     for (int j = 0; j < LANES; j++) begin
-      stage2_product[j]  <= reduce(digit_rows(18'(stage1_magnitude[j]), stage1_digits[j]), DIGITS + 1);
+      logic [15:0] step;
+      logic [17:0] triple;
+
+      step   = j == 0 ? stage1_first_step : lane_step[j];
+      triple = j == 0 ? stage1_first_triple : lane_triple[j];
+      stage2_product[j]  <= reduce(digit_rows(step, triple, stage1_digits[j], lane_round[j]), ROWS);
       stage2_negative[j] <= stage1_negative[j];
     end
   end
 
   // ==========================================================================
-  // Stage 3: rounding, level clamp and sign
+  // Stage 3: carry propagate adder
   // ==========================================================================
 
-  // m = (a q + round 256) >> 16. A negative level -m is formed as the
-  // complement of m - 1, taken from a second adder beside the first, so no
-  // carry chain follows the sum.
+  // a q + round 256 stays below 2^32, so the pair's sum modulo 2^32 is exact
+  logic        stage3_valid;
+  tag_t        stage3_tag;
+  logic [15:0] stage3_rounded  [LANES];
+  logic        stage3_negative [LANES];
+
+  always_ff @(posedge clk) begin
+    stage3_tag <= stage2_tag;
+    for (int j = 0; j < LANES; j++) begin
+      stage3_rounded[j]  <= 16'((stage2_product[j].sum + stage2_product[j].carry) >> 16);
+      stage3_negative[j] <= stage2_negative[j];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 4: level clamp and sign
+  // ==========================================================================
+
   logic [11:0] q_magnitude [LANES];
 
   always_ff @(posedge clk) begin
-    q_tag <= stage2_tag;
+    q_tag <= stage3_tag;
     for (int j = 0; j < LANES; j++) begin
-      logic [17:0] rounded;
-      logic [15:0] reduced;
       logic        clamp;
       logic [11:0] magnitude;
 
-      rounded   = 18'((stage2_product[j].sum + stage2_product[j].carry + WIDTH'({lane_round[j], 8'h00})) >> 16);
-      reduced   = 16'((stage2_product[j].sum + stage2_product[j].carry + WIDTH'({lane_round[j], 8'h00})
-                       - WIDTH'(65536)) >> 16);
-      clamp     = rounded[17:12] != '0;
-      magnitude = clamp ? 12'd4095 : rounded[11:0];
+      clamp     = stage3_rounded[j][15:12] != '0;
+      magnitude = clamp ? 12'd4095 : stage3_rounded[j][11:0];
       q_magnitude[j] <= magnitude;
-      if (!stage2_negative[j]) begin
-        q_level[j] <= 16'(magnitude);
-      end else if (clamp) begin
-        q_level[j] <= -16'sd4095;
-      end else begin
-        q_level[j] <= ~reduced;
-      end
+      q_level[j]     <= stage3_negative[j] ? -16'(magnitude) : 16'(magnitude);
     end
   end
 
@@ -158,6 +177,9 @@ module txs_quant
   // Rate stage 1: per-beat nonzero count, level bits and end of block
   // ==========================================================================
 
+  // Each nonzero level adds its 2 floor(log2 |level|) + 1 bits and the 3 of
+  // its count here, and the first beat of a candidate adds the constant 2 in
+  // stage 2, so that stage 3 only adds the end of block.
   logic       beat_valid;
   tag_t       beat_tag;
   logic [2:0] beat_nonzero;
@@ -178,7 +200,7 @@ module txs_quant
     for (int j = 0; j < LANES; j++) begin
       if (q_magnitude[j] != 12'd0) begin
         count = count + 3'd1;
-        bits  = bits + 7'(2 * level_log2(q_magnitude[j]) + 1);
+        bits  = bits + 7'(2 * level_log2(q_magnitude[j]) + 4);
         eob   = base + 7'(j + 1);
       end
     end
@@ -206,7 +228,7 @@ module txs_quant
       if (beat_valid && beat_tag.size8 == 1'(s)) begin
         if (fresh[s]) begin
           sum_nonzero[s] <= 7'(beat_nonzero);
-          sum_bits[s]    <= 11'(beat_bits);
+          sum_bits[s]    <= 11'(beat_bits) + 11'd2;
           sum_eob[s]     <= beat_eob;
         end else begin
           sum_nonzero[s] <= sum_nonzero[s] + 7'(beat_nonzero);
@@ -241,7 +263,7 @@ module txs_quant
     logic [17:0] scaled;
 
     count  = sum_nonzero[total_tag.size8];
-    bits   = 12'd2 + 12'(count) * 12'd3 + 12'(sum_eob[total_tag.size8]) + 12'(sum_bits[total_tag.size8]);
+    bits   = 12'(sum_bits[total_tag.size8]) + 12'(sum_eob[total_tag.size8]);
     bits   = count == 7'd0 ? 12'd1 : bits;
     scaled = {bits, 6'b000000};
     rate       <= scaled > 18'd65535 ? 16'hFFFF : scaled[15:0];
@@ -257,6 +279,7 @@ module txs_quant
     if (rst) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       q_valid      <= 1'b0;
       beat_valid   <= 1'b0;
       total_valid  <= 1'b0;
@@ -264,7 +287,8 @@ module txs_quant
     end else begin
       stage1_valid <= valid;
       stage2_valid <= stage1_valid;
-      q_valid      <= stage2_valid;
+      stage3_valid <= stage2_valid;
+      q_valid      <= stage3_valid;
       beat_valid   <= q_valid;
       total_valid  <= beat_valid && beat_tag.last;
       rate_valid   <= total_valid;
@@ -275,46 +299,30 @@ module txs_quant
   // Functions
   // ==========================================================================
 
-  // Radix-4 Booth digits of an unsigned step
-  function automatic digits_t booth_digits(input logic [15:0] step);
-    logic [17:0] y;
-
-    y = 18'(step);
+  // One-hot radix-4 digits of a magnitude
+  function automatic digits_t radix4_digits(input logic [15:0] magnitude);
     for (int i = 0; i < DIGITS; i++) begin
-      logic high;
-      logic middle;
-      logic low;
+      logic [1:0] digit;
 
-      high   = y[2 * i + 1];
-      middle = y[2 * i];
-      low    = i == 0 ? 1'b0 : y[2 * i - 1];
-      booth_digits[i].negative = high;
-      booth_digits[i].one      = middle != low;
-      booth_digits[i].two      = middle == low && high != middle;
+      digit = magnitude[2 * i +: 2];
+      radix4_digits[i].one   = digit == 2'd1;
+      radix4_digits[i].two   = digit == 2'd2;
+      radix4_digits[i].three = digit == 2'd3;
     end
   endfunction
 
-  // Partial products of x and the digits. A negative digit inverts its row;
-  // the +1 that completes the negation is collected in the last row.
-  function automatic rows_t digit_rows(input logic signed [17:0] x, input digits_t digits);
-    row_t correction;
-
-    digit_rows = '{default: '0};
-    correction = '0;
+  // Digit rows of a q and the rounding row
+  function automatic rows_t digit_rows(input logic [15:0] step, input logic [17:0] triple,
+                                       input digits_t digits, input logic [7:0] rounding);
     for (int i = 0; i < DIGITS; i++) begin
-      row_t magnitude;
+      logic [17:0] multiple;
 
-      if (digits[i].one) begin
-        magnitude = WIDTH'(x);
-      end else if (digits[i].two) begin
-        magnitude = WIDTH'(x) <<< 1;
-      end else begin
-        magnitude = '0;
-      end
-      digit_rows[i]     = (magnitude ^ {WIDTH{digits[i].negative}}) << (2 * i);
-      correction[2 * i] = digits[i].negative;
+      multiple = ({18{digits[i].one}} & 18'(step))
+                 | ({18{digits[i].two}} & {1'b0, step, 1'b0})
+                 | ({18{digits[i].three}} & triple);
+      digit_rows[i] = WIDTH'(multiple) << (2 * i);
     end
-    digit_rows[DIGITS] = correction;
+    digit_rows[DIGITS] = WIDTH'({rounding, 8'h00});
   endfunction
 
   // Wallace reduction of the first count rows to a carry-save pair
