@@ -118,6 +118,8 @@ module txs_predict
   logic [7:0] sub_left [8];
   logic [7:0] sub_corner;
   logic [9:0] quarter_sum [4];
+  logic [11:0] dc_round;
+  logic [1:0] dc_shift;
 
   function automatic logic [7:0] recon_at(input int r, input int c);
     recon_at = recon_block[8 * (8 * r + c) +: 8];
@@ -197,17 +199,41 @@ module txs_predict
     end
   end
 
-  // Quarter sums for DC_PRED, above 0..3, above 4..7, left 0..3, left 4..7
+  // Quarter sums for DC_PRED, above 0..3, above 4..7, left 0..3, left 4..7.
+  // DC_PRED masks a missing edge, so the sums skip the substitution.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      quarter_sum[h] = (10'(sub_above[4 * h]) + 10'(sub_above[4 * h + 1]))
-                       + (10'(sub_above[4 * h + 2]) + 10'(sub_above[4 * h + 3]));
-      quarter_sum[2 + h] = (10'(sub_left[4 * h]) + 10'(sub_left[4 * h + 1]))
-                           + (10'(sub_left[4 * h + 2]) + 10'(sub_left[4 * h + 3]));
+      quarter_sum[h] = (10'(raw_above[4 * h]) + 10'(raw_above[4 * h + 1]))
+                       + (10'(raw_above[4 * h + 2]) + 10'(raw_above[4 * h + 3]));
+      quarter_sum[2 + h] = (10'(raw_left[4 * h]) + 10'(raw_left[4 * h + 1]))
+                           + (10'(raw_left[4 * h + 2]) + 10'(raw_left[4 * h + 3]));
     end
   end
 
-  // Mode and corner reach every column or row, so they are kept twice
+  // DC_PRED rounding and shift. With neither edge every sum is masked, and
+  // 512 >> 2 gives the value 128.
+  always_comb begin
+    case ({start_size8, raw_have_above, raw_have_left})
+      3'b111: begin
+        dc_round = 12'd8;
+        dc_shift = 2'd2;
+      end
+      3'b110, 3'b101, 3'b011: begin
+        dc_round = 12'd4;
+        dc_shift = 2'd1;
+      end
+      3'b010, 3'b001: begin
+        dc_round = 12'd2;
+        dc_shift = 2'd0;
+      end
+      default: begin
+        dc_round = 12'd512;
+        dc_shift = 2'd0;
+      end
+    endcase
+  end
+
+  // Mode and corner reach every column or row, so they are kept in copies
   logic       s1_valid;
   logic       s1_size8;
   logic [1:0] s1_leaf;
@@ -216,8 +242,10 @@ module txs_predict
   logic       s1_have_left;
   logic [7:0] s1_above [8];
   logic [7:0] s1_left [8];
-  logic [7:0] s1_corner [2];
+  logic [7:0] s1_corner [4];
   logic [9:0] s1_quarter_sum [4];
+  logic [11:0] s1_dc_round;
+  logic [1:0] s1_dc_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,8 +262,11 @@ module txs_predict
     s1_mode[1] <= block_mode;
     s1_have_above <= raw_have_above;
     s1_have_left <= raw_have_left;
-    s1_corner[0] <= sub_corner;
-    s1_corner[1] <= sub_corner;
+    for (int c = 0; c < 4; c++) begin
+      s1_corner[c] <= sub_corner;
+    end
+    s1_dc_round <= dc_round;
+    s1_dc_shift <= dc_shift;
     for (int k = 0; k < 8; k++) begin
       s1_above[k] <= sub_above[k];
       s1_left[k] <= sub_left[k];
@@ -246,20 +277,28 @@ module txs_predict
   end
 
   // ==========================================================================
-  // Stage 1: DC value and per-sample choice
+  // Stage 1: DC sum and Paeth distances
   // ==========================================================================
 
   logic [9:0]         above_low_sum;
   logic [9:0]         above_high_sum;
   logic [9:0]         left_low_sum;
   logic [9:0]         left_high_sum;
+  logic [11:0]        first_sum;
+  logic [11:0]        first_carry;
+  logic [11:0]        second_sum;
+  logic [11:0]        second_carry;
+  logic [11:0]        third_sum;
+  logic [11:0]        third_carry;
   logic [11:0]        edge_sum;
-  logic [7:0]         dc_value;
-  logic signed [8:0]  above_delta [8];
-  logic signed [8:0]  left_delta [8];
+  logic [8:0]         above_forward [8];
+  logic [8:0]         above_backward [8];
+  logic [8:0]         left_forward [8];
+  logic [8:0]         left_backward [8];
+  logic               above_negative [8];
+  logic               left_negative [8];
   logic [7:0]         above_distance [8];
   logic [7:0]         left_distance [8];
-  logic [1:0]         choice [8][8];
 
   // DC_PRED sums, masked by size and availability
   always_comb begin
@@ -280,18 +319,17 @@ module txs_predict
       left_low_sum = '0;
       left_high_sum = '0;
     end
+  end
 
-    edge_sum = (12'(above_low_sum) + 12'(above_high_sum)) + (12'(left_low_sum) + 12'(left_high_sum));
-
-    case ({s1_size8, s1_have_above, s1_have_left})
-      3'b111:  dc_value = 8'((edge_sum + 12'd8) >> 4);
-      3'b110:  dc_value = 8'((edge_sum + 12'd4) >> 3);
-      3'b101:  dc_value = 8'((edge_sum + 12'd4) >> 3);
-      3'b011:  dc_value = 8'((edge_sum + 12'd4) >> 3);
-      3'b010:  dc_value = 8'((edge_sum + 12'd2) >> 2);
-      3'b001:  dc_value = 8'((edge_sum + 12'd2) >> 2);
-      default: dc_value = 8'd128;
-    endcase
+  // Sum and rounding through 3:2 steps and one adder
+  always_comb begin
+    first_sum = 12'(above_low_sum) ^ 12'(above_high_sum) ^ 12'(left_low_sum);
+    first_carry = 12'(majority(12'(above_low_sum), 12'(above_high_sum), 12'(left_low_sum)) << 1);
+    second_sum = first_sum ^ first_carry ^ 12'(left_high_sum);
+    second_carry = 12'(majority(first_sum, first_carry, 12'(left_high_sum)) << 1);
+    third_sum = second_sum ^ second_carry ^ s1_dc_round;
+    third_carry = 12'(majority(second_sum, second_carry, s1_dc_round) << 1);
+    edge_sum = third_sum + third_carry;
   end
 
   // PAETH_PRED without the base. With p = above - corner and q = left - corner
@@ -300,49 +338,35 @@ module txs_predict
   // wins. Otherwise |p + q| = ||p| - |q||, and the corner wins unless the
   // smaller of |p| and |q| is at most half the other. This gives the AV1 choice,
   // ties included, for every 8-bit input, with comparators instead of adders.
+  // Each distance takes both differences at once and keeps the positive one.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      above_delta[k] = $signed({1'b0, s1_above[k]}) - $signed({1'b0, s1_corner[0]});
-      left_delta[k] = $signed({1'b0, s1_left[k]}) - $signed({1'b0, s1_corner[1]});
-      above_distance[k] = 8'(above_delta[k] < 0 ? -above_delta[k] : above_delta[k]);
-      left_distance[k] = 8'(left_delta[k] < 0 ? -left_delta[k] : left_delta[k]);
-    end
-
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        case (s1_mode[i / 4])
-          MODE_DC: begin
-            choice[i][j] = CHOICE_DC;
-          end
-          MODE_V: begin
-            choice[i][j] = CHOICE_ABOVE;
-          end
-          MODE_H: begin
-            choice[i][j] = CHOICE_LEFT;
-          end
-          default: begin
-            if (above_delta[j][8] == left_delta[i][8]) begin
-              choice[i][j] = above_distance[j] <= left_distance[i] ? CHOICE_LEFT : CHOICE_ABOVE;
-            end else if (above_distance[j] <= left_distance[i]) begin
-              choice[i][j] = {above_distance[j], 1'b0} <= {1'b0, left_distance[i]} ? CHOICE_LEFT : CHOICE_CORNER;
-            end else begin
-              choice[i][j] = {left_distance[i], 1'b0} <= {1'b0, above_distance[j]} ? CHOICE_ABOVE : CHOICE_CORNER;
-            end
-          end
-        endcase
-      end
+      above_forward[k] = {1'b0, s1_above[k]} - {1'b0, s1_corner[k / 4]};
+      above_backward[k] = {1'b0, s1_corner[k / 4]} - {1'b0, s1_above[k]};
+      left_forward[k] = {1'b0, s1_left[k]} - {1'b0, s1_corner[2 + k / 4]};
+      left_backward[k] = {1'b0, s1_corner[2 + k / 4]} - {1'b0, s1_left[k]};
+      above_negative[k] = above_forward[k][8];
+      left_negative[k] = left_forward[k][8];
+      above_distance[k] = above_negative[k] ? above_backward[k][7:0] : above_forward[k][7:0];
+      left_distance[k] = left_negative[k] ? left_backward[k][7:0] : left_forward[k][7:0];
     end
   end
 
-  // The DC value, corner and quadrant select each reach many sample muxes, so
-  // they are registered once per row to keep every register under 32 loads.
+  // The DC sum, corner, mode, distances and quadrant select each reach many
+  // sample muxes, so they are registered in copies to keep every register
+  // under 32 loads.
   logic       s2_write8;
   logic       s2_write_leaf;
-  logic [1:0] s2_choice [8][8];
+  logic [1:0] s2_mode [8];
   logic [7:0] s2_above [8];
   logic [7:0] s2_left [8];
   logic [7:0] s2_corner [8];
-  logic [7:0] s2_dc [8];
+  logic [11:0] s2_edge_sum [2];
+  logic [1:0] s2_dc_shift [2];
+  logic [7:0] s2_above_distance [2][8];
+  logic [7:0] s2_left_distance [2][8];
+  logic       s2_above_negative [2][8];
+  logic       s2_left_negative [2][8];
   logic [1:0] s2_quadrant [4];
 
   always_ff @(posedge clk) begin
@@ -357,13 +381,20 @@ module txs_predict
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        s2_choice[i][j] <= choice[i][j];
-      end
+      s2_mode[i] <= s1_mode[i / 4];
       s2_above[i] <= s1_above[i];
       s2_left[i] <= s1_left[i];
-      s2_corner[i] <= s1_corner[i / 4];
-      s2_dc[i] <= dc_value;
+      s2_corner[i] <= s1_corner[i / 2];
+      for (int h = 0; h < 2; h++) begin
+        s2_above_distance[h][i] <= above_distance[i];
+        s2_above_negative[h][i] <= above_negative[i];
+        s2_left_distance[h][i] <= left_distance[i];
+        s2_left_negative[h][i] <= left_negative[i];
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      s2_edge_sum[h] <= edge_sum;
+      s2_dc_shift[h] <= s1_dc_shift;
     end
     for (int i = 0; i < 4; i++) begin
       s2_quadrant[i] <= s1_size8 ? 2'd0 : s1_leaf;
@@ -371,20 +402,68 @@ module txs_predict
   end
 
   // ==========================================================================
-  // Stage 2: prediction
+  // Stage 2: DC value, per-sample choice and prediction
   // ==========================================================================
 
+  logic [7:0] dc_value [8];
+  logic [1:0] choice [8][8];
   logic [7:0] prediction [8][8];
   logic [7:0] leaf_source [4][4];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
+      case (s2_dc_shift[i / 4])
+        2'd2:    dc_value[i] = s2_edge_sum[i / 4][11:4];
+        2'd1:    dc_value[i] = s2_edge_sum[i / 4][10:3];
+        default: dc_value[i] = s2_edge_sum[i / 4][9:2];
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
       for (int j = 0; j < 8; j++) begin
-        case (s2_choice[i][j])
+        logic [7:0] above_distance_j;
+        logic       above_negative_j;
+        logic [7:0] left_distance_i;
+        logic       left_negative_i;
+
+        above_distance_j = s2_above_distance[i / 4][j];
+        above_negative_j = s2_above_negative[i / 4][j];
+        left_distance_i = s2_left_distance[j / 4][i];
+        left_negative_i = s2_left_negative[j / 4][i];
+        case (s2_mode[i])
+          MODE_DC: begin
+            choice[i][j] = CHOICE_DC;
+          end
+          MODE_V: begin
+            choice[i][j] = CHOICE_ABOVE;
+          end
+          MODE_H: begin
+            choice[i][j] = CHOICE_LEFT;
+          end
+          default: begin
+            if (above_negative_j == left_negative_i) begin
+              choice[i][j] = above_distance_j <= left_distance_i ? CHOICE_LEFT : CHOICE_ABOVE;
+            end else if (above_distance_j <= left_distance_i) begin
+              choice[i][j] = {above_distance_j, 1'b0} <= {1'b0, left_distance_i} ? CHOICE_LEFT : CHOICE_CORNER;
+            end else begin
+              choice[i][j] = {left_distance_i, 1'b0} <= {1'b0, above_distance_j} ? CHOICE_ABOVE : CHOICE_CORNER;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        case (choice[i][j])
           CHOICE_LEFT:   prediction[i][j] = s2_left[i];
           CHOICE_ABOVE:  prediction[i][j] = s2_above[j];
           CHOICE_CORNER: prediction[i][j] = s2_corner[i];
-          default:       prediction[i][j] = s2_dc[i];
+          default:       prediction[i][j] = dc_value[i];
         endcase
       end
     end
@@ -465,5 +544,13 @@ module txs_predict
       res_col[i] = $signed({2'b00, read_source[i]}) - $signed({2'b00, read_prediction[i]});
     end
   end
+
+  // ==========================================================================
+  // Functions
+  // ==========================================================================
+
+  function automatic logic [11:0] majority(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+    majority = (a & b) | (a & c) | (b & c);
+  endfunction
 
 endmodule
