@@ -189,7 +189,7 @@ class ScheduleTest(unittest.TestCase):
         self.assertViolation(broken, "replaced before its reconstruction")
 
     def test_residual_used_before_valid(self):
-        first = forward_slot(self.table, 1, 0, 0, 0, 0)
+        first = min(t for t, slot in self.table.slots.items() if slot.fwd_valid)
         broken = edited(self.table, {first - 1: self.table.slots[first],
                                      first: without_forward(self.table.slots[first])})
         self.assertViolation(broken, "not valid at column issue")
@@ -220,7 +220,9 @@ class ScheduleTest(unittest.TestCase):
 
     def test_deeper_engine_breaks_table(self):
         values = dict(self.config.values, FWD_DEPTH8=self.config.values["FWD_DEPTH8"] + 1)
-        self.assertViolation(self.table, "collide", schedule.Config(values))
+        errors = self.violations(self.table, schedule.Config(values))
+        self.assertTrue(any("collide" in error or "read before all writes" in error for error in errors),
+                        f"no collision or early read among {errors[:5]}")
 
     def test_missing_vector(self):
         t = forward_slot(self.table, 0, 2, 4, 1, 3)

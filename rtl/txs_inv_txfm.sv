@@ -34,9 +34,9 @@ module txs_inv_txfm
 );
 
   // The engine below has fixed stages: the 4-point kernels leave after stage
-  // 3 and the 8-point kernels after stage 8.
-  if (DEQ_DEPTH != 2 || INV_DEPTH4 != 4 || INV_DEPTH8 != 9) begin : g_depth_check
-    $error("txs_inv_txfm is built for DEQ_DEPTH = 2, INV_DEPTH4 = 4 and INV_DEPTH8 = 9");
+  // 5 and the 8-point kernels after stage 10.
+  if (DEQ_DEPTH != 2 || INV_DEPTH4 != 6 || INV_DEPTH8 != 11) begin : g_depth_check
+    $error("txs_inv_txfm is built for DEQ_DEPTH = 2, INV_DEPTH4 = 6 and INV_DEPTH8 = 11");
   end
 
   // Engine kernel, one-hot so that every select is one flop
@@ -72,7 +72,7 @@ module txs_inv_txfm
   localparam int SQRT2  = 5793;
   localparam int UNITY  = 4096;
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
   localparam int GROUPS = 4;
 
   // Products are kept as two carry-save rows between stages, so a stage
@@ -280,10 +280,11 @@ module txs_inv_txfm
       end
     end else begin
       stage_valid[0] <= issue_valid;
-      stage_valid[1] <= stage_valid[0];
-      stage_valid[2] <= stage_valid[1];
-      stage_valid[3] <= stage_valid[2] && (stage_kind[2][0].dct8 || stage_kind[2][0].adst8 || stage_kind[2][0].id8);
-      for (int s = 4; s < STAGES; s++) begin
+      for (int s = 1; s < 5; s++) begin
+        stage_valid[s] <= stage_valid[s - 1];
+      end
+      stage_valid[5] <= stage_valid[4] && (stage_kind[4][0].dct8 || stage_kind[4][0].adst8 || stage_kind[4][0].id8);
+      for (int s = 6; s < STAGES; s++) begin
         stage_valid[s] <= stage_valid[s - 1];
       end
     end
@@ -332,7 +333,8 @@ module txs_inv_txfm
   // Rotator g gives u = a K0 + b K1 and w = a K2 + b K3 on lanes a = 2g and
   // b = 2g+1, each with the Round2 offset 2048. The 4-point ADST adds
   // rotators 2 and 3 to rotators 0 and 1, so only the first pair carries it.
-  pair_t rotation1 [GROUPS][2];
+  pair_t rotation1    [GROUPS][2];
+  logic  merge_select [2][2];
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -344,89 +346,125 @@ module txs_inv_txfm
                                        offset);
       end
     end
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < 2; k++) begin
+        merge_select[g][k] <= stage_kind[0][g].adst4;
+      end
+    end
   end
 
   // ==========================================================================
-  // Stage 2: carry propagation and Round2 by 12
+  // Stage 2: ADST4 merge and carry out of the rounded bits
   // ==========================================================================
 
-  // The 4-point ADST adds the sums of rotators g and g+2 before rounding
-  logic signed [17:0] lane2 [8];
+  // The 4-point ADST adds the sums of rotators g and g+2. Only the carry out
+  // of the 12 bits that Round2 drops is kept, beside the upper halves.
+  logic [17:0] upper_sum2   [8];
+  logic [17:0] upper_carry2 [8];
+  logic        lower_carry2 [8];
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int k = 0; k < 2; k++) begin
-        rows_t              rows;
-        pair_t              total;
-        logic signed [29:0] value;
+        rows_t       rows;
+        pair_t       total;
+        logic [12:0] lower;
 
         rows    = '{default: '0};
         rows[0] = rotation1[g][k].sum;
         rows[1] = rotation1[g][k].carry;
-        if (g < 2 && stage_kind[1][g].adst4) begin
+        if (g < 2 && merge_select[g % 2][k]) begin
           rows[2] = rotation1[(g + 2) % GROUPS][k].sum;
           rows[3] = rotation1[(g + 2) % GROUPS][k].carry;
         end
         total = reduce(rows, 4);
-        value = total.sum + total.carry;
-        lane2[2 * g + k] <= 18'(value >>> 12);
+        lower = 13'(total.sum[11:0]) + 13'(total.carry[11:0]);
+        upper_sum2[2 * g + k]   <= total.sum[29:12];
+        upper_carry2[2 * g + k] <= total.carry[29:12];
+        lower_carry2[2 * g + k] <= lower[12];
       end
     end
   end
 
   // ==========================================================================
-  // Stage 3: first Hadamard sums, 4-point results
+  // Stage 3: carry propagation of the upper halves
+  // ==========================================================================
+
+  // The Hadamard operands and their add or subtract are chosen here for
+  // stage 4, one select set per lane.
+  logic signed [17:0] lane3     [8];
+  logic               use_dct3  [8];
+  logic               use_adst3 [8];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      lane3[j]     <= upper_sum2[j] + upper_carry2[j] + 18'(lower_carry2[j]);
+      use_dct3[j]  <= stage_kind[2][j / 2].dct4 || stage_kind[2][j / 2].dct8;
+      use_adst3[j] <= stage_kind[2][j / 2].adst8;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 4: first Hadamard sums
+  // ==========================================================================
+
+  // Each lane adds or subtracts the partner its kernel names, or passes its
+  // own value for the ADST4 and identity kernels. The 4-point column Round2
+  // by 4 is formed beside the sum.
+  localparam int DCT_FIRST   [8] = '{0, 1, 1, 0, 4, 5, 5, 4};
+  localparam int DCT_SECOND  [8] = '{3, 2, 2, 3, 6, 7, 7, 6};
+  localparam int ADST_FIRST  [8] = '{0, 1, 2, 3, 0, 1, 3, 2};
+  localparam int ADST_SECOND [8] = '{4, 5, 6, 7, 4, 5, 7, 6};
+
+  logic signed [18:0] sum4     [8];
+  logic signed [16:0] rounded4 [4];
+  logic               column_dct4 [2];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      logic signed [18:0] first;
+      logic signed [18:0] second;
+      logic               subtract;
+      logic signed [18:0] operand;
+      logic signed [18:0] increment;
+
+      if (use_dct3[j]) begin
+        first    = 19'(lane3[DCT_FIRST[j]]);
+        second   = 19'(lane3[DCT_SECOND[j]]);
+        subtract = j == 2 || j == 3 || j == 6 || j == 7;
+      end else if (use_adst3[j]) begin
+        first    = 19'(lane3[ADST_FIRST[j]]);
+        second   = 19'(lane3[ADST_SECOND[j]]);
+        subtract = j >= 4;
+      end else begin
+        first    = 19'(lane3[j]);
+        second   = '0;
+        subtract = 1'b0;
+      end
+      operand   = second ^ {19{subtract}};
+      increment = subtract ? 19'sd1 : 19'sd0;
+      sum4[j] <= first + operand + increment;
+      if (j < 4) begin
+        rounded4[j] <= 17'((first + operand + increment + 19'sd8) >>> 4);
+      end
+    end
+    for (int g = 0; g < 2; g++) begin
+      column_dct4[g] <= stage_kind[3][g].dct4 && !stage_row[3][g];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 5: Hadamard clamps, 4-point results
   // ==========================================================================
 
   // Every Hadamard sum of the AV1 process is clamped to 16 bits (r = 16 in
-  // both passes at 8-bit depth). Each lane forms the DCT, ADST8 and plain
-  // values side by side and the kernel picks one, and the 4-point column
-  // Round2 by 4 is formed beside the sum.
-  logic signed [18:0] dct3     [8];
-  logic signed [18:0] adst3    [8];
-  logic signed [18:0] rounded3 [4];
-  logic signed [15:0] clamped3 [8];
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      case (j)
-        0:       dct3[j] = 19'(lane2[0]) + 19'(lane2[3]);
-        1:       dct3[j] = 19'(lane2[1]) + 19'(lane2[2]);
-        2:       dct3[j] = 19'(lane2[1]) - 19'(lane2[2]);
-        3:       dct3[j] = 19'(lane2[0]) - 19'(lane2[3]);
-        4:       dct3[j] = 19'(lane2[4]) + 19'(lane2[6]);
-        5:       dct3[j] = 19'(lane2[5]) + 19'(lane2[7]);
-        6:       dct3[j] = 19'(lane2[5]) - 19'(lane2[7]);
-        default: dct3[j] = 19'(lane2[4]) - 19'(lane2[6]);
-      endcase
-      case (j)
-        0:       adst3[j] = 19'(lane2[0]) + 19'(lane2[4]);
-        1:       adst3[j] = 19'(lane2[1]) + 19'(lane2[5]);
-        2:       adst3[j] = 19'(lane2[2]) + 19'(lane2[6]);
-        3:       adst3[j] = 19'(lane2[3]) + 19'(lane2[7]);
-        4:       adst3[j] = 19'(lane2[0]) - 19'(lane2[4]);
-        5:       adst3[j] = 19'(lane2[1]) - 19'(lane2[5]);
-        6:       adst3[j] = 19'(lane2[3]) - 19'(lane2[7]);
-        default: adst3[j] = 19'(lane2[2]) - 19'(lane2[6]);
-      endcase
-      if (stage_kind[2][j / 2].dct4 || stage_kind[2][j / 2].dct8) begin
-        clamped3[j] = clamp16(dct3[j]);
-      end else if (stage_kind[2][j / 2].adst8) begin
-        clamped3[j] = clamp16(adst3[j]);
-      end else begin
-        clamped3[j] = clamp16(19'(lane2[j]));
-      end
-    end
-    rounded3[0] = (19'(lane2[0]) + 19'(lane2[3]) + 19'sd8) >>> 4;
-    rounded3[1] = (19'(lane2[1]) + 19'(lane2[2]) + 19'sd8) >>> 4;
-    rounded3[2] = (19'(lane2[1]) - 19'(lane2[2]) + 19'sd8) >>> 4;
-    rounded3[3] = (19'(lane2[0]) - 19'(lane2[3]) + 19'sd8) >>> 4;
-  end
-
-  logic signed [15:0] lane3 [8];
+  // both passes at 8-bit depth).
+  logic signed [15:0] lane5 [8];
 
   always_ff @(posedge clk) begin
-    lane3 <= clamped3;
+    for (int j = 0; j < 8; j++) begin
+      lane5[j] <= clamp16(sum4[j]);
+    end
   end
 
   // 4-point row outputs are clamped for the column pass (rowShift is 0); a
@@ -436,71 +474,69 @@ module txs_inv_txfm
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (stage_row[2][j / 2]) begin
-        final4[j] = 17'(clamped3[j]);
-      end else if (stage_kind[2][j / 2].dct4 && dct3[j] > 19'sd32767) begin
+      if (stage_row[4][j / 2]) begin
+        final4[j] = 17'(clamp16(sum4[j]));
+      end else if (column_dct4[j / 2] && sum4[j] > 19'sd32767) begin
         final4[j] = 17'sd2048;
-      end else if (stage_kind[2][j / 2].dct4 && dct3[j] < -19'sd32768) begin
+      end else if (column_dct4[j / 2] && sum4[j] < -19'sd32768) begin
         final4[j] = -17'sd2048;
-      end else if (stage_kind[2][j / 2].dct4) begin
-        final4[j] = 17'(rounded3[j]);
       end else begin
-        final4[j] = 17'((19'(lane2[j]) + 19'sd8) >>> 4);
+        final4[j] = rounded4[j];
       end
     end
   end
 
   // ==========================================================================
-  // Stage 4: second rotations, partial products and 3:2 trees
+  // Stage 6: second rotations, partial products and 3:2 trees
   // ==========================================================================
 
   // ADST8: B(4, 5, 48, 1) on T4, T5 in lanes 4, 5 and B(7, 6, 16, 1) on T7,
   // T6 in lanes 6, 7. DCT8: B(6, 5, 32, 1) on T6, T5 in lanes 6, 7.
-  logic signed [15:0] lane4     [8];
-  pair_t              rotation4 [4];
+  logic signed [15:0] lane6     [8];
+  pair_t              rotation6 [4];
 
   always_ff @(posedge clk) begin
     logic dct;
 
-    dct = stage_kind[3][3].dct8;
-    lane4 <= lane3;
-    rotation4[0] <= product_sum(lane3[4], 14'(C16), lane3[5], 14'(S16), WIDTH'(2048));
-    rotation4[1] <= product_sum(lane3[4], 14'(S16), lane3[5], -14'(C16), WIDTH'(2048));
-    rotation4[2] <= product_sum(lane3[6], dct ? 14'(C32) : 14'(S16), lane3[7], dct ? 14'(C32) : 14'(C16),
+    dct = stage_kind[5][3].dct8;
+    lane6 <= lane5;
+    rotation6[0] <= product_sum(lane5[4], 14'(C16), lane5[5], 14'(S16), WIDTH'(2048));
+    rotation6[1] <= product_sum(lane5[4], 14'(S16), lane5[5], -14'(C16), WIDTH'(2048));
+    rotation6[2] <= product_sum(lane5[6], dct ? 14'(C32) : 14'(S16), lane5[7], dct ? 14'(C32) : 14'(C16),
                                 WIDTH'(2048));
-    rotation4[3] <= product_sum(lane3[6], dct ? 14'(C32) : 14'(C16), lane3[7], dct ? -14'(C32) : -14'(S16),
+    rotation6[3] <= product_sum(lane5[6], dct ? 14'(C32) : 14'(C16), lane5[7], dct ? -14'(C32) : -14'(S16),
                                 WIDTH'(2048));
   end
 
   // ==========================================================================
-  // Stage 5: carry propagation and Round2 by 12
+  // Stage 7: carry propagation and Round2 by 12
   // ==========================================================================
 
-  logic signed [16:0] lane5 [8];
+  logic signed [16:0] lane7 [8];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       logic signed [29:0] value;
 
-      value = rotation4[j % 4].sum + rotation4[j % 4].carry;
-      if (j >= 6 && (stage_kind[4][j / 2].adst8 || stage_kind[4][j / 2].dct8)) begin
-        lane5[j] <= 17'(value >>> 12);
-      end else if (j >= 4 && stage_kind[4][j / 2].adst8) begin
-        lane5[j] <= 17'(value >>> 12);
+      value = rotation6[j % 4].sum + rotation6[j % 4].carry;
+      if (j >= 6 && (stage_kind[6][j / 2].adst8 || stage_kind[6][j / 2].dct8)) begin
+        lane7[j] <= 17'(value >>> 12);
+      end else if (j >= 4 && stage_kind[6][j / 2].adst8) begin
+        lane7[j] <= 17'(value >>> 12);
       end else begin
-        lane5[j] <= 17'(lane4[j]);
+        lane7[j] <= 17'(lane6[j]);
       end
     end
   end
 
   // ==========================================================================
-  // Stage 6: second ADST Hadamard sums, last DCT Hadamard sums
+  // Stage 8: second ADST Hadamard sums, last DCT Hadamard sums
   // ==========================================================================
 
   // ADST8 lanes hold T0, T1, T2, T3, T4, T5, T7, T6 and leave in order T0 to
   // T7. DCT8 lanes hold T0, T1, T2, T3, T4, T7, T6, T5 and leave as the
   // outputs 0 to 7.
-  logic signed [15:0] lane6 [8];
+  logic signed [15:0] lane8 [8];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
@@ -508,75 +544,75 @@ module txs_inv_txfm
       logic signed [18:0] dct;
 
       case (j)
-        0:       adst = 19'(lane5[0]) + 19'(lane5[2]);
-        1:       adst = 19'(lane5[1]) + 19'(lane5[3]);
-        2:       adst = 19'(lane5[0]) - 19'(lane5[2]);
-        3:       adst = 19'(lane5[1]) - 19'(lane5[3]);
-        4:       adst = 19'(lane5[4]) + 19'(lane5[7]);
-        5:       adst = 19'(lane5[5]) + 19'(lane5[6]);
-        6:       adst = 19'(lane5[4]) - 19'(lane5[7]);
-        default: adst = 19'(lane5[5]) - 19'(lane5[6]);
+        0:       adst = 19'(lane7[0]) + 19'(lane7[2]);
+        1:       adst = 19'(lane7[1]) + 19'(lane7[3]);
+        2:       adst = 19'(lane7[0]) - 19'(lane7[2]);
+        3:       adst = 19'(lane7[1]) - 19'(lane7[3]);
+        4:       adst = 19'(lane7[4]) + 19'(lane7[7]);
+        5:       adst = 19'(lane7[5]) + 19'(lane7[6]);
+        6:       adst = 19'(lane7[4]) - 19'(lane7[7]);
+        default: adst = 19'(lane7[5]) - 19'(lane7[6]);
       endcase
       case (j)
-        0:       dct = 19'(lane5[0]) + 19'(lane5[5]);
-        1:       dct = 19'(lane5[1]) + 19'(lane5[6]);
-        2:       dct = 19'(lane5[2]) + 19'(lane5[7]);
-        3:       dct = 19'(lane5[3]) + 19'(lane5[4]);
-        4:       dct = 19'(lane5[3]) - 19'(lane5[4]);
-        5:       dct = 19'(lane5[2]) - 19'(lane5[7]);
-        6:       dct = 19'(lane5[1]) - 19'(lane5[6]);
-        default: dct = 19'(lane5[0]) - 19'(lane5[5]);
+        0:       dct = 19'(lane7[0]) + 19'(lane7[5]);
+        1:       dct = 19'(lane7[1]) + 19'(lane7[6]);
+        2:       dct = 19'(lane7[2]) + 19'(lane7[7]);
+        3:       dct = 19'(lane7[3]) + 19'(lane7[4]);
+        4:       dct = 19'(lane7[3]) - 19'(lane7[4]);
+        5:       dct = 19'(lane7[2]) - 19'(lane7[7]);
+        6:       dct = 19'(lane7[1]) - 19'(lane7[6]);
+        default: dct = 19'(lane7[0]) - 19'(lane7[5]);
       endcase
-      if (stage_kind[5][j / 2].adst8) begin
-        lane6[j] <= clamp16(adst);
-      end else if (stage_kind[5][j / 2].dct8) begin
-        lane6[j] <= clamp16(dct);
+      if (stage_kind[7][j / 2].adst8) begin
+        lane8[j] <= clamp16(adst);
+      end else if (stage_kind[7][j / 2].dct8) begin
+        lane8[j] <= clamp16(dct);
       end else begin
-        lane6[j] <= lane5[j][15:0];
+        lane8[j] <= lane7[j][15:0];
       end
     end
   end
 
   // ==========================================================================
-  // Stage 7: rotations by pi/4, ADST output order and negation
+  // Stage 9: rotations by pi/4, ADST output order and negation
   // ==========================================================================
 
   // ADST8 outputs 2 to 5 come from B(2, 3, 32, 1) and B(6, 7, 32, 1). Their
   // rows carry the Round2 offset of the rotation and of the final shift,
   // since Round2(Round2(x, 12), s) is Round2(x, 12 + s); a negated output
   // -Round2(x, 12) uses the offset 2047 on -x.
-  logic signed [17:0] lane7     [8];
-  pair_t              rotation7 [4];
+  logic signed [17:0] lane9     [8];
+  pair_t              rotation9 [4];
 
   always_ff @(posedge clk) begin
     row_t positive;
     row_t negative;
 
-    positive = stage_row[6][1] ? WIDTH'(2048 + 4096) : WIDTH'(2048 + 32768);
-    negative = stage_row[6][1] ? WIDTH'(2047 + 4096) : WIDTH'(2047 + 32768);
-    rotation7[0] <= product_sum(lane6[6], 14'(C32), lane6[7], 14'(C32), positive);
-    rotation7[1] <= product_sum(lane6[2], -14'(C32), lane6[3], -14'(C32), negative);
-    rotation7[2] <= product_sum(lane6[2], 14'(C32), lane6[3], -14'(C32), positive);
-    rotation7[3] <= product_sum(lane6[6], -14'(C32), lane6[7], 14'(C32), negative);
+    positive = stage_row[8][1] ? WIDTH'(2048 + 4096) : WIDTH'(2048 + 32768);
+    negative = stage_row[8][1] ? WIDTH'(2047 + 4096) : WIDTH'(2047 + 32768);
+    rotation9[0] <= product_sum(lane8[6], 14'(C32), lane8[7], 14'(C32), positive);
+    rotation9[1] <= product_sum(lane8[2], -14'(C32), lane8[3], -14'(C32), negative);
+    rotation9[2] <= product_sum(lane8[2], 14'(C32), lane8[3], -14'(C32), positive);
+    rotation9[3] <= product_sum(lane8[6], -14'(C32), lane8[7], 14'(C32), negative);
 
     for (int j = 0; j < 8; j++) begin
-      if (stage_kind[6][j / 2].adst8) begin
+      if (stage_kind[8][j / 2].adst8) begin
         case (j)
-          0:       lane7[j] <= 18'(lane6[0]);
-          1:       lane7[j] <= -18'(lane6[4]);
-          6:       lane7[j] <= 18'(lane6[5]);
-          default: lane7[j] <= -18'(lane6[1]);
+          0:       lane9[j] <= 18'(lane8[0]);
+          1:       lane9[j] <= -18'(lane8[4]);
+          6:       lane9[j] <= 18'(lane8[5]);
+          default: lane9[j] <= -18'(lane8[1]);
         endcase
-      end else if (stage_kind[6][j / 2].id8) begin
-        lane7[j] <= 18'(lane6[j]) <<< 1;
+      end else if (stage_kind[8][j / 2].id8) begin
+        lane9[j] <= 18'(lane8[j]) <<< 1;
       end else begin
-        lane7[j] <= 18'(lane6[j]);
+        lane9[j] <= 18'(lane8[j]);
       end
     end
   end
 
   // ==========================================================================
-  // Stage 8: row shift or column Round2
+  // Stage 10: row shift or column Round2
   // ==========================================================================
 
   // Row outputs of every 8-point kernel already fit in 16 bits after Round2
@@ -589,13 +625,13 @@ module txs_inv_txfm
       logic signed [16:0] row_value;
       logic signed [16:0] column_value;
 
-      rotated      = rotation7[(j + 2) % 4].sum + rotation7[(j + 2) % 4].carry;
-      row_value    = 17'((lane7[j] + 18'sd1) >>> 1);
-      column_value = 17'((lane7[j] + 18'sd8) >>> 4);
-      if (j >= 2 && j < 6 && stage_kind[7][j / 2].adst8) begin
-        final8[j] = stage_row[7][j / 2] ? 17'(rotated >>> 13) : 17'(rotated >>> 16);
+      rotated      = rotation9[(j + 2) % 4].sum + rotation9[(j + 2) % 4].carry;
+      row_value    = 17'((lane9[j] + 18'sd1) >>> 1);
+      column_value = 17'((lane9[j] + 18'sd8) >>> 4);
+      if (j >= 2 && j < 6 && stage_kind[9][j / 2].adst8) begin
+        final8[j] = stage_row[9][j / 2] ? 17'(rotated >>> 13) : 17'(rotated >>> 16);
       end else begin
-        final8[j] = stage_row[7][j / 2] ? row_value : column_value;
+        final8[j] = stage_row[9][j / 2] ? row_value : column_value;
       end
     end
   end
@@ -611,12 +647,12 @@ module txs_inv_txfm
   logic signed [16:0] pending [8 - LANES];
   logic [1:0]         pending_parts;
 
-  assign done4 = stage_valid[2] && (stage_kind[2][0].dct4 || stage_kind[2][0].adst4 || stage_kind[2][0].id4);
-  assign done8 = stage_valid[7];
+  assign done4 = stage_valid[4] && (stage_kind[4][0].dct4 || stage_kind[4][0].adst4 || stage_kind[4][0].id4);
+  assign done8 = stage_valid[9];
 
   always_ff @(posedge clk) begin
     if (done8) begin
-      out_tag <= beat_tag(stage_tag[7], 2'd0);
+      out_tag <= beat_tag(stage_tag[9], 2'd0);
       for (int j = 0; j < 8; j++) begin
         if (j < LANES) begin
           out_data[j % LANES] <= final8[j];
@@ -625,7 +661,7 @@ module txs_inv_txfm
         end
       end
     end else if (done4) begin
-      out_tag <= beat_tag(stage_tag[2], 2'd0);
+      out_tag <= beat_tag(stage_tag[4], 2'd0);
       for (int j = 0; j < 4; j++) begin
         if (j < LANES) begin
           out_data[j % LANES] <= final4[j];
