@@ -90,6 +90,17 @@ module txs_inv_txfm
     row_t carry;
   } pair_t;
 
+  // Radix-4 Booth digit of a 14-bit constant
+  localparam int DIGITS = 7;
+
+  typedef struct packed {
+    logic negate;
+    logic one;
+    logic two;
+  } digit_t;
+
+  typedef digit_t digits_t [DIGITS];
+
   // ==========================================================================
   // Dequantizer stage 1: level times step, modulo 2^24, in carry-save form
   // ==========================================================================
@@ -126,7 +137,7 @@ module txs_inv_txfm
       pair_t       product;
 
       step    = (j == 0 && q_dc_beat) ? lane_dq_dc : lane_dq_ac[j];
-      product = reduce(product_rows(18'(step), 18'($signed(q_level[j][12:0])), 7), 8);
+      product = reduce(product_rows(18'(step), 14'($signed(q_level[j][12:0]))), 8);
       deq1_sum[j]      <= product.sum[23:0];
       deq1_carry[j]    <= product.carry[23:0];
       deq1_negative[j] <= q_level[j][12];
@@ -310,10 +321,10 @@ module txs_inv_txfm
   // ==========================================================================
 
   // Rotator g works on lanes 2g and 2g+1, so each kernel's butterfly pairs
-  // are placed side by side here. The rotation constants are looked up now
-  // and registered, so stage 1 starts from its Booth digits.
-  vector_t            lane0;
-  logic signed [13:0] constant0 [GROUPS][4];
+  // are placed side by side here. The rotation constants are looked up and
+  // Booth coded now, so stage 1 starts from registered digits.
+  vector_t lane0;
+  digits_t digits0 [GROUPS][4];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
@@ -321,7 +332,7 @@ module txs_inv_txfm
     end
     for (int g = 0; g < GROUPS; g++) begin
       for (int k = 0; k < 4; k++) begin
-        constant0[g][k] <= rotator_constant(issue_kind, 2'(g), 2'(k));
+        digits0[g][k] <= booth_digits(rotator_constant(issue_kind, 2'(g), 2'(k)));
       end
     end
   end
@@ -342,8 +353,8 @@ module txs_inv_txfm
         row_t offset;
 
         offset = (g >= 2 && stage_kind[0][g].adst4) ? '0 : WIDTH'(2048);
-        rotation1[g][k] <= product_sum(lane0[2 * g], constant0[g][2 * k], lane0[2 * g + 1], constant0[g][2 * k + 1],
-                                       offset);
+        rotation1[g][k] <= digit_sum(lane0[2 * g], digits0[g][2 * k], lane0[2 * g + 1], digits0[g][2 * k + 1],
+                                     offset);
       end
     end
     for (int g = 0; g < 2; g++) begin
@@ -786,35 +797,48 @@ module txs_inv_txfm
     rotator_constant = 14'(table4[k]);
   endfunction
 
-  // Radix-4 Booth partial products of x times the first count digits of y.
-  // A negative digit inverts its row; the +1 that completes the negation is
-  // collected in row count.
-  function automatic rows_t product_rows(input logic signed [17:0] x, input logic signed [17:0] y,
-                                         input int count);
-    row_t correction;
-
-    product_rows = '{default: '0};
-    correction   = '0;
-    for (int i = 0; i < count; i++) begin
+  // Radix-4 Booth digits of a 14-bit y: digit i selects x or 2x, and a
+  // negative digit inverts its row.
+  function automatic digits_t booth_digits(input logic signed [13:0] y);
+    for (int i = 0; i < DIGITS; i++) begin
       logic high;
       logic middle;
       logic low;
-      row_t magnitude;
 
       high   = y[2 * i + 1];
       middle = y[2 * i];
       low    = i == 0 ? 1'b0 : y[2 * i - 1];
-      if (middle != low) begin
+      booth_digits[i].negate = high;
+      booth_digits[i].one    = middle != low;
+      booth_digits[i].two    = middle == low && high != middle;
+    end
+  endfunction
+
+  // Partial products of x times its Booth digits. The +1 that completes each
+  // negation is collected in the last row.
+  function automatic rows_t digit_rows(input logic signed [17:0] x, input digits_t digits);
+    row_t correction;
+
+    digit_rows = '{default: '0};
+    correction = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      row_t magnitude;
+
+      if (digits[i].one) begin
         magnitude = WIDTH'(x);
-      end else if (high != middle) begin
+      end else if (digits[i].two) begin
         magnitude = WIDTH'(x) <<< 1;
       end else begin
         magnitude = '0;
       end
-      product_rows[i]   = (magnitude ^ {WIDTH{high}}) << (2 * i);
-      correction[2 * i] = high;
+      digit_rows[i]     = (magnitude ^ {WIDTH{digits[i].negate}}) << (2 * i);
+      correction[2 * i] = digits[i].negate;
     end
-    product_rows[count] = correction;
+    digit_rows[DIGITS] = correction;
+  endfunction
+
+  function automatic rows_t product_rows(input logic signed [17:0] x, input logic signed [13:0] y);
+    product_rows = digit_rows(x, booth_digits(y));
   endfunction
 
   // Wallace reduction of the first count rows to a carry-save pair
@@ -845,23 +869,29 @@ module txs_inv_txfm
     reduce.carry = work[1];
   endfunction
 
-  // a ka + b kb + offset as a carry-save pair
-  function automatic pair_t product_sum(input logic signed [15:0] a, input logic signed [13:0] ka,
-                                        input logic signed [15:0] b, input logic signed [13:0] kb,
-                                        input row_t offset);
+  // a da + b db + offset as a carry-save pair, from the Booth digits
+  function automatic pair_t digit_sum(input logic signed [15:0] a, input digits_t da,
+                                      input logic signed [15:0] b, input digits_t db,
+                                      input row_t offset);
     rows_t rows;
     rows_t rows_a;
     rows_t rows_b;
 
-    rows_a = product_rows(18'(a), 18'(ka), 7);
-    rows_b = product_rows(18'(b), 18'(kb), 7);
+    rows_a = digit_rows(18'(a), da);
+    rows_b = digit_rows(18'(b), db);
     rows   = '{default: '0};
     for (int i = 0; i < 8; i++) begin
       rows[i]     = rows_a[i];
       rows[i + 8] = rows_b[i];
     end
-    rows[16]    = offset;
-    product_sum = reduce(rows, 17);
+    rows[16]  = offset;
+    digit_sum = reduce(rows, 17);
+  endfunction
+
+  function automatic pair_t product_sum(input logic signed [15:0] a, input logic signed [13:0] ka,
+                                        input logic signed [15:0] b, input logic signed [13:0] kb,
+                                        input row_t offset);
+    product_sum = digit_sum(a, booth_digits(ka), b, booth_digits(kb), offset);
   endfunction
 
   function automatic logic signed [15:0] clamp16(input logic signed [18:0] value);
