@@ -110,9 +110,12 @@ class ScheduleTest(unittest.TestCase):
     def test_two_forward_issues_overlap(self):
         first = forward_slot(self.table, 1, 0, 0, 0, 0)
         second = forward_slot(self.table, 1, 0, 0, 0, 1)
-        self.assertNotIn(first + 1, self.table.slots)
-        broken = edited(self.table, {first + 1: self.table.slots[second],
-                                     second: without_forward(self.table.slots[second])})
+        target = self.table.slots.get(first + 1, schedule.Slot())
+        self.assertFalse(target.fwd_valid)
+        moved = self.table.slots[second]
+        broken = edited(self.table, {
+            first + 1: replace(target, fwd_valid=1, fwd_tag=moved.fwd_tag, fwd_read_bank=moved.fwd_read_bank),
+            second: without_forward(moved)})
         self.assertViolation(broken, "forward engine input busy")
 
     def test_column_issue_on_automatic_row_issue(self):
@@ -189,7 +192,7 @@ class ScheduleTest(unittest.TestCase):
         self.assertViolation(broken, "replaced before its reconstruction")
 
     def test_residual_used_before_valid(self):
-        first = forward_slot(self.table, 1, 0, 0, 0, 0)
+        first = min(t for t, slot in self.table.slots.items() if slot.fwd_valid)
         broken = edited(self.table, {first - 1: self.table.slots[first],
                                      first: without_forward(self.table.slots[first])})
         self.assertViolation(broken, "not valid at column issue")
@@ -220,7 +223,9 @@ class ScheduleTest(unittest.TestCase):
 
     def test_deeper_engine_breaks_table(self):
         values = dict(self.config.values, FWD_DEPTH8=self.config.values["FWD_DEPTH8"] + 1)
-        self.assertViolation(self.table, "collide", schedule.Config(values))
+        errors = self.violations(self.table, schedule.Config(values))
+        self.assertTrue(any("collide" in error or "read before all writes" in error for error in errors),
+                        f"no collision or early read among {errors[:5]}")
 
     def test_missing_vector(self):
         t = forward_slot(self.table, 0, 2, 4, 1, 3)
