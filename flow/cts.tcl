@@ -23,14 +23,13 @@ set block [ord::get_db_block]
 # The tree builder puts macros on a tree of their own, which it balances
 # coarsely against the registers. Each SRAM clock pin is left out here and
 # joined afterwards to the leaf net of its wrapper's read register.
-set sram_clock_pins {}
+set sram_macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend sram_clock_pins $inst [[$pin getNet] getName]
-  $pin disconnect
+  lappend sram_macros $inst
+  [$inst findITerm clk] disconnect
 }
 
 # ----------------------------------------------------------------------------
@@ -41,15 +40,39 @@ clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets
 
-# SRAM clock pins onto the register tree
-foreach {inst clock_net} $sram_clock_pins {
-  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
-  set register [$block findInst ${wrapper}read_issued_reg]
-  set leaf_net [[$register findITerm CLK] getNet]
-  [$inst findITerm clk] connect $leaf_net
+# SRAM clock pins onto the register tree, each on the leaf net whose buffer
+# stands nearest its pin. The leaves are balanced, and a short wire keeps
+# the macro's arrival at the registers'.
+proc nearest_leaf_net {block x y} {
+  set best_net {}
+  set best_distance {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk_regs [$net getName]]} {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  return $best_net
+}
+
+foreach inst $sram_macros {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set leaf_net [nearest_leaf_net $block $pin_x $pin_y]
+  $pin connect $leaf_net
   puts "cts: [$inst getName] clocked from [$leaf_net getName]"
 }
 
