@@ -62,8 +62,8 @@ module txs_decide
   localparam logic [2:0] LAST_TYPE = 3'd6;
 
   // Stage counts below, from the last residual beat
-  localparam int VERDICT_STAGES = 6;
-  localparam int DECISION_STAGES = 2;
+  localparam int VERDICT_STAGES = 11;
+  localparam int DECISION_STAGES = 3;
 
   if (COST_DEPTH != VERDICT_STAGES) begin : g_cost_depth
     $fatal(1, "COST_DEPTH differs from the verdict pipeline");
@@ -131,16 +131,37 @@ module txs_decide
   end
 
   // --------------------------------------------------------------------------
-  // Stage 0: reconstruction
+  // Input registers
   // --------------------------------------------------------------------------
 
-  logic beat;
+  // The residual and its tag arrive late from the inverse engine, so they are
+  // registered before the sample selects.
+  logic               in_valid;
+  tag_t               in_tag;
+  logic signed [16:0] in_data [LANES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= res_valid && !res_tag.row_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_tag <= res_tag;
+    in_data <= res_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 0: buffer allocation, sample selects
+  // --------------------------------------------------------------------------
+
   logic first_beat;
   logic beat_stream;
 
-  assign beat = res_valid && !res_tag.row_pass;
-  assign first_beat = (res_tag.index == 3'd0) && (res_tag.part == 2'd0);
-  assign beat_stream = res_tag.size8;
+  assign first_beat = (in_tag.index == 3'd0) && (in_tag.part == 2'd0);
+  assign beat_stream = in_tag.size8;
 
   // Buffer allocation
   logic [LEAF_BUFFERS-1:0]  leaf_busy;
@@ -170,37 +191,70 @@ module txs_decide
   end
 
   always_ff @(posedge clk) begin
-    if (beat && first_beat && beat_stream) begin
+    if (in_valid && first_beat && beat_stream) begin
       block_current <= block_free;
     end
-    if (beat && first_beat && !beat_stream) begin
+    if (in_valid && first_beat && !beat_stream) begin
       leaf_current <= leaf_free;
     end
   end
 
-  // Sample positions and reconstruction
+  // Prediction and source samples
   logic [2:0] lane_row [LANES];
   logic [2:0] lane_column;
   logic [2:0] block_row [LANES];
   logic [2:0] block_column;
   logic [7:0] lane_pred [LANES];
   logic [7:0] lane_source [LANES];
-  logic [7:0] lane_recon [LANES];
-  logic signed [17:0] lane_sum [LANES];
 
   always_comb begin
-    lane_column = res_tag.index;
-    block_column = beat_stream ? lane_column : {res_tag.leaf[0], lane_column[1:0]};
+    lane_column = in_tag.index;
+    block_column = beat_stream ? lane_column : {in_tag.leaf[0], lane_column[1:0]};
     for (int k = 0; k < LANES; k++) begin
-      lane_row[k] = 3'(int'(res_tag.part) * LANES + k);
-      block_row[k] = beat_stream ? lane_row[k] : {res_tag.leaf[1], lane_row[k][1:0]};
+      lane_row[k] = 3'(int'(in_tag.part) * LANES + k);
+      block_row[k] = beat_stream ? lane_row[k] : {in_tag.leaf[1], lane_row[k][1:0]};
       if (beat_stream) begin
         lane_pred[k] = pred8[8 * {lane_row[k], lane_column} +: 8];
       end else begin
         lane_pred[k] = pred_leaf[8 * {lane_row[k][1:0], lane_column[1:0]} +: 8];
       end
       lane_source[k] = src_block[8 * {block_row[k], block_column} +: 8];
-      lane_sum[k] = 18'(lane_pred[k]) + 18'(res_data[k]);
+    end
+  end
+
+  logic               s1_valid;
+  tag_t               s1_tag;
+  logic [1:0]         s1_buffer;
+  logic [7:0]         s1_pred [LANES];
+  logic [7:0]         s1_source [LANES];
+  logic signed [16:0] s1_residual [LANES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_tag <= in_tag;
+    s1_buffer <= beat_buffer;
+    s1_pred <= lane_pred;
+    s1_source <= lane_source;
+    s1_residual <= in_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: reconstruction
+  // --------------------------------------------------------------------------
+
+  logic signed [17:0] lane_sum [LANES];
+  logic [7:0]         lane_recon [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_sum[k] = 18'(s1_pred[k]) + 18'(s1_residual[k]);
       if (lane_sum[k] < 0) begin
         lane_recon[k] = 8'd0;
       end else if (lane_sum[k] > 18'sd255) begin
@@ -211,51 +265,11 @@ module txs_decide
     end
   end
 
-  logic       s1_valid;
-  tag_t       s1_tag;
-  logic [1:0] s1_buffer;
-  logic [7:0] s1_recon [LANES];
-  logic [7:0] s1_source [LANES];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s1_tag <= res_tag;
-    s1_buffer <= beat_buffer;
-    s1_recon <= lane_recon;
-    s1_source <= lane_source;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 1: reconstruction buffers, difference
-  // --------------------------------------------------------------------------
-
-  logic [63:0][7:0] block_buffer [BLOCK_BUFFERS];
-  logic [15:0][7:0] leaf_buffer [LEAF_BUFFERS];
-
-  always_ff @(posedge clk) begin
-    if (s1_valid && s1_tag.size8) begin
-      for (int k = 0; k < LANES; k++) begin
-        block_buffer[s1_buffer[0]][{3'(int'(s1_tag.part) * LANES + k), s1_tag.index}] <= s1_recon[k];
-      end
-    end
-    if (s1_valid && !s1_tag.size8) begin
-      for (int k = 0; k < LANES; k++) begin
-        leaf_buffer[s1_buffer][{2'(int'(s1_tag.part) * LANES + k), s1_tag.index[1:0]}] <= s1_recon[k];
-      end
-    end
-  end
-
   logic       s2_valid;
   tag_t       s2_tag;
   logic [1:0] s2_buffer;
-  logic [7:0] s2_difference [LANES];
+  logic [7:0] s2_recon [LANES];
+  logic [7:0] s2_source [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,21 +282,34 @@ module txs_decide
   always_ff @(posedge clk) begin
     s2_tag <= s1_tag;
     s2_buffer <= s1_buffer;
-    for (int k = 0; k < LANES; k++) begin
-      s2_difference[k] <= (s1_source[k] > s1_recon[k]) ? s1_source[k] - s1_recon[k] : s1_recon[k] - s1_source[k];
-    end
+    s2_recon <= lane_recon;
+    s2_source <= s1_source;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: squares
+  // Stage 2: reconstruction buffers, difference
   // --------------------------------------------------------------------------
 
-  logic        s3_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  tag_t        s3_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  s3_buffer;
-  logic [15:0] s3_square [LANES];
+  logic [63:0][7:0] block_buffer [BLOCK_BUFFERS];
+  logic [15:0][7:0] leaf_buffer [LEAF_BUFFERS];
+
+  always_ff @(posedge clk) begin
+    if (s2_valid && s2_tag.size8) begin
+      for (int k = 0; k < LANES; k++) begin
+        block_buffer[s2_buffer[0]][{3'(int'(s2_tag.part) * LANES + k), s2_tag.index}] <= s2_recon[k];
+      end
+    end
+    if (s2_valid && !s2_tag.size8) begin
+      for (int k = 0; k < LANES; k++) begin
+        leaf_buffer[s2_buffer][{2'(int'(s2_tag.part) * LANES + k), s2_tag.index[1:0]}] <= s2_recon[k];
+      end
+    end
+  end
+
+  logic       s3_valid;
+  tag_t       s3_tag;
+  logic [1:0] s3_buffer;
+  logic [7:0] s3_difference [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,92 +323,45 @@ module txs_decide
     s3_tag <= s2_tag;
     s3_buffer <= s2_buffer;
     for (int k = 0; k < LANES; k++) begin
-      s3_square[k] <= s2_difference[k] * s2_difference[k];
+      s3_difference[k] <= (s2_source[k] > s2_recon[k]) ? s2_source[k] - s2_recon[k] : s2_recon[k] - s2_source[k];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: SSE accumulators
+  // Stage 3: squares, rate entry
   // --------------------------------------------------------------------------
 
-  logic [21:0] beat_sse;
-  logic [21:0] sse_base;
-  logic [21:0] sse_total;
-  logic [21:0] sse_acc [2];
-  logic        s3_first;
+  logic [1:0] s3_entry;
+  logic       s3_end;
 
-  always_comb begin
-    beat_sse = '0;
-    for (int k = 0; k < LANES; k++) begin
-      beat_sse = beat_sse + 22'(s3_square[k]);
-    end
-    s3_first = (s3_tag.index == 3'd0) && (s3_tag.part == 2'd0);
-    sse_base = s3_first ? '0 : sse_acc[s3_tag.size8];
-    sse_total = sse_base + beat_sse;
-  end
-
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      sse_acc[s3_tag.size8] <= sse_total;
-    end
-  end
+  assign s3_entry = s3_tag.ttype[1:0];
+  assign s3_end = s3_valid && s3_tag.last;
 
   logic        s4_valid;
-  logic        s4_stream;
-  logic [1:0]  s4_leaf;
-  logic [2:0]  s4_type;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        s4_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  s4_buffer;
-  logic [21:0] s4_sse;
+  logic [15:0] s4_square [LANES];
+  logic [31:0] s4_rate;
+  logic [6:0]  s4_nonzero;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
     end else begin
-      s4_valid <= s3_valid && s3_tag.last;
+      s4_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_stream <= s3_tag.size8;
-    s4_leaf <= s3_tag.leaf;
-    s4_type <= s3_tag.ttype;
+    s4_tag <= s3_tag;
     s4_buffer <= s3_buffer;
-    s4_sse <= sse_total;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 4: cost
-  // --------------------------------------------------------------------------
-
-  logic [32:0] cost_sum;
-  logic [1:0]  s4_entry;
-
-  assign s4_entry = s4_type[1:0];
-  assign cost_sum = 33'(s4_sse) + 33'(rate_cost[s4_stream][s4_entry]);
-
-  logic        s5_valid;
-  logic        s5_stream;
-  logic [1:0]  s5_leaf;
-  logic [2:0]  s5_type;
-  logic [1:0]  s5_buffer;
-  logic [31:0] s5_cost;
-  logic [6:0]  s5_nonzero;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s5_valid <= 1'b0;
-    end else begin
-      s5_valid <= s4_valid;
+    for (int k = 0; k < LANES; k++) begin
+      s4_square[k] <= s3_difference[k] * s3_difference[k];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    s5_stream <= s4_stream;
-    s5_leaf <= s4_leaf;
-    s5_type <= s4_type;
-    s5_buffer <= s4_buffer;
-    s5_cost <= cost_sum[32] ? 32'hFFFF_FFFF : cost_sum[31:0];
-    s5_nonzero <= rate_count[s4_stream][s4_entry];
+    s4_rate <= rate_cost[s3_tag.size8][s3_entry];
+    s4_nonzero <= rate_count[s3_tag.size8][s3_entry];
   end
 
   // Rate entries in use
@@ -394,7 +374,7 @@ module txs_decide
         for (int e = 0; e < RATE_ENTRIES; e++) begin
           if (product_valid && product_stream == 1'(s) && product_entry == 2'(e)) begin
             rate_full[s][e] <= 1'b1;
-          end else if (s4_valid && s4_stream == 1'(s) && s4_entry == 2'(e)) begin
+          end else if (s3_end && s3_tag.size8 == 1'(s) && s3_entry == 2'(e)) begin
             rate_full[s][e] <= 1'b0;
           end
         end
@@ -413,15 +393,173 @@ module txs_decide
       assert (!rate_full[product_stream][product_entry])
         else $error("rate entry overwritten before use");
     end
-    if (reset_seen && !rst && s4_valid) begin
-      assert (rate_full[s4_stream][s4_entry])
+    if (reset_seen && !rst && s3_end) begin
+      assert (rate_full[s3_tag.size8][s3_entry])
         else $error("cost formed without a rate");
     end
     reset_seen <= reset_seen | rst;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: verdict
+  // Stage 4: beat sum
+  // --------------------------------------------------------------------------
+
+  logic [17:0] beat_sse;
+
+  always_comb begin
+    beat_sse = '0;
+    for (int k = 0; k < LANES; k++) begin
+      beat_sse = beat_sse + 18'(s4_square[k]);
+    end
+  end
+
+  logic        s5_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        s5_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  s5_buffer;
+  logic [17:0] s5_beat;
+  logic [31:0] s5_rate;
+  logic [6:0]  s5_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_tag <= s4_tag;
+    s5_buffer <= s4_buffer;
+    s5_beat <= beat_sse;
+    s5_rate <= s4_rate;
+    s5_nonzero <= s4_nonzero;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5: SSE accumulators
+  // --------------------------------------------------------------------------
+
+  logic [21:0] sse_base;
+  logic [21:0] sse_total;
+  logic [21:0] sse_acc [2];
+  logic        s5_first;
+
+  always_comb begin
+    s5_first = (s5_tag.index == 3'd0) && (s5_tag.part == 2'd0);
+    sse_base = s5_first ? '0 : sse_acc[s5_tag.size8];
+    sse_total = sse_base + 22'(s5_beat);
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      sse_acc[s5_tag.size8] <= sse_total;
+    end
+  end
+
+  logic        s6_valid;
+  logic        s6_stream;
+  logic [1:0]  s6_leaf;
+  logic [2:0]  s6_type;
+  logic [1:0]  s6_buffer;
+  logic [21:0] s6_sse;
+  logic [31:0] s6_rate;
+  logic [6:0]  s6_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid && s5_tag.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s6_stream <= s5_tag.size8;
+    s6_leaf <= s5_tag.leaf;
+    s6_type <= s5_tag.ttype;
+    s6_buffer <= s5_buffer;
+    s6_sse <= sse_total;
+    s6_rate <= s5_rate;
+    s6_nonzero <= s5_nonzero;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 6: cost, low half
+  // --------------------------------------------------------------------------
+
+  logic [16:0] cost_low_sum;
+
+  assign cost_low_sum = 17'(s6_sse[15:0]) + 17'(s6_rate[15:0]);
+
+  logic        s7_valid;
+  logic        s7_stream;
+  logic [1:0]  s7_leaf;
+  logic [2:0]  s7_type;
+  logic [1:0]  s7_buffer;
+  logic [15:0] s7_cost_low;
+  logic        s7_carry;
+  logic [5:0]  s7_sse_high;
+  logic [15:0] s7_rate_high;
+  logic [6:0]  s7_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s7_valid <= 1'b0;
+    end else begin
+      s7_valid <= s6_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s7_stream <= s6_stream;
+    s7_leaf <= s6_leaf;
+    s7_type <= s6_type;
+    s7_buffer <= s6_buffer;
+    s7_cost_low <= cost_low_sum[15:0];
+    s7_carry <= cost_low_sum[16];
+    s7_sse_high <= s6_sse[21:16];
+    s7_rate_high <= s6_rate[31:16];
+    s7_nonzero <= s6_nonzero;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 7: cost, high half and saturation
+  // --------------------------------------------------------------------------
+
+  logic [16:0] cost_high_sum;
+
+  assign cost_high_sum = 17'(s7_rate_high) + 17'(s7_sse_high) + 17'(s7_carry);
+
+  logic        s8_valid;
+  logic        s8_stream;
+  logic [1:0]  s8_leaf;
+  logic [2:0]  s8_type;
+  logic [1:0]  s8_buffer;
+  logic [31:0] s8_cost;
+  logic [6:0]  s8_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= s7_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s8_stream <= s7_stream;
+    s8_leaf <= s7_leaf;
+    s8_type <= s7_type;
+    s8_buffer <= s7_buffer;
+    s8_cost <= cost_high_sum[16] ? 32'hFFFF_FFFF : {cost_high_sum[15:0], s7_cost_low};
+    s8_nonzero <= s7_nonzero;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 8: compare with the best
   // --------------------------------------------------------------------------
 
   logic        leaf_best_valid;
@@ -436,41 +574,112 @@ module txs_decide
   logic        block_best_buffer;
   logic [6:0]  block_best_nonzero;
 
-  logic        s5_better;
-  logic        leaf_end;
-  logic        block_end8;
-  logic [1:0]  leaf_winner_buffer;
+  // The compare reads the best one cycle before the verdict writes it. The
+  // verdicts of one stream are at least four cycles apart, so the best has
+  // settled by then.
+  logic s8_better;
+  logic s8_leaf_end;
+  logic s8_block_end;
+
+  always_comb begin
+    if (s8_stream) begin
+      s8_better = !block_best_valid || ({s8_cost, s8_type} < {block_best_cost, block_best_type});
+    end else begin
+      s8_better = !leaf_best_valid || ({s8_cost, s8_type} < {leaf_best_cost, leaf_best_type});
+    end
+    s8_leaf_end = s8_valid && !s8_stream && (s8_type == LAST_TYPE);
+    s8_block_end = s8_valid && s8_stream && (s8_type == LAST_TYPE);
+  end
+
+  logic        s9_valid;
+  logic        s9_better;
+  logic        s9_stream;
+  logic [1:0]  s9_leaf;
+  logic [2:0]  s9_type;
+  logic [1:0]  s9_buffer;
+  logic [31:0] s9_cost;
+  logic [6:0]  s9_nonzero;
+  logic        s9_leaf_take;
+  logic        s9_block_take;
+  logic        s9_leaf_end;
+  logic        s9_block_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s9_valid <= 1'b0;
+      s9_leaf_take <= 1'b0;
+      s9_block_take <= 1'b0;
+      s9_leaf_end <= 1'b0;
+      s9_block_end <= 1'b0;
+    end else begin
+      s9_valid <= s8_valid;
+      s9_leaf_take <= s8_valid && !s8_stream && s8_better;
+      s9_block_take <= s8_valid && s8_stream && s8_better;
+      s9_leaf_end <= s8_leaf_end;
+      s9_block_end <= s8_block_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s9_better <= s8_better;
+    s9_stream <= s8_stream;
+    s9_leaf <= s8_leaf;
+    s9_type <= s8_type;
+    s9_buffer <= s8_buffer;
+    s9_cost <= s8_cost;
+    s9_nonzero <= s8_nonzero;
+  end
+
+  // Leaf winner write enables and buffer selects, one copy per row of a leaf
+  // to keep each flop at 32 loads
+  (* keep *) logic [3:0] recon_write [4];
+  (* keep *) logic [1:0] recon_select [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 4; l++) begin
+        recon_write[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        recon_write[l] <= {4{s8_leaf_end && s8_leaf == 2'(l)}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      recon_select[r] <= s8_better ? s8_buffer : leaf_best_buffer;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 9: verdict
+  // --------------------------------------------------------------------------
+
   logic [31:0] leaf_winner_cost;
   logic [2:0]  leaf_winner_type;
   logic [6:0]  leaf_winner_nonzero;
 
   always_comb begin
-    if (s5_stream) begin
-      s5_better = !block_best_valid || ({s5_cost, s5_type} < {block_best_cost, block_best_type});
-    end else begin
-      s5_better = !leaf_best_valid || ({s5_cost, s5_type} < {leaf_best_cost, leaf_best_type});
-    end
-    leaf_end = s5_valid && !s5_stream && (s5_type == LAST_TYPE);
-    block_end8 = s5_valid && s5_stream && (s5_type == LAST_TYPE);
-    leaf_winner_buffer = s5_better ? s5_buffer : leaf_best_buffer;
-    leaf_winner_cost = s5_better ? s5_cost : leaf_best_cost;
-    leaf_winner_type = s5_better ? s5_type : leaf_best_type;
-    leaf_winner_nonzero = s5_better ? s5_nonzero : leaf_best_nonzero;
+    leaf_winner_cost = s9_better ? s9_cost : leaf_best_cost;
+    leaf_winner_type = s9_better ? s9_type : leaf_best_type;
+    leaf_winner_nonzero = s9_better ? s9_nonzero : leaf_best_nonzero;
   end
 
   // Best of each stream
   always_ff @(posedge clk) begin
-    if (s5_valid && s5_stream && s5_better) begin
-      block_best_cost <= s5_cost;
-      block_best_type <= s5_type;
-      block_best_buffer <= s5_buffer[0];
-      block_best_nonzero <= s5_nonzero;
+    if (s9_block_take) begin
+      block_best_cost <= s9_cost;
+      block_best_type <= s9_type;
+      block_best_buffer <= s9_buffer[0];
+      block_best_nonzero <= s9_nonzero;
     end
-    if (s5_valid && !s5_stream && s5_better) begin
-      leaf_best_cost <= s5_cost;
-      leaf_best_type <= s5_type;
-      leaf_best_buffer <= s5_buffer;
-      leaf_best_nonzero <= s5_nonzero;
+    if (s9_leaf_take) begin
+      leaf_best_cost <= s9_cost;
+      leaf_best_type <= s9_type;
+      leaf_best_buffer <= s9_buffer;
+      leaf_best_nonzero <= s9_nonzero;
     end
   end
 
@@ -485,25 +694,25 @@ module txs_decide
     leaf_busy_clear = '0;
     block_busy_set = '0;
     block_busy_clear = '0;
-    if (beat && first_beat && !beat_stream) begin
+    if (in_valid && first_beat && !beat_stream) begin
       leaf_busy_set[leaf_free] = 1'b1;
     end
-    if (beat && first_beat && beat_stream) begin
+    if (in_valid && first_beat && beat_stream) begin
       block_busy_set[block_free] = 1'b1;
     end
-    if (s5_valid && !s5_stream) begin
-      if (!s5_better) begin
-        leaf_busy_clear[s5_buffer] = 1'b1;
+    if (s9_valid && !s9_stream) begin
+      if (!s9_better) begin
+        leaf_busy_clear[s9_buffer] = 1'b1;
       end else if (leaf_best_valid) begin
         leaf_busy_clear[leaf_best_buffer] = 1'b1;
       end
     end
-    if (leaf_end) begin
+    if (s9_leaf_end) begin
       leaf_busy_clear = '1;
     end
-    if (s5_valid && s5_stream) begin
-      if (!s5_better) begin
-        block_busy_clear[s5_buffer[0]] = 1'b1;
+    if (s9_valid && s9_stream) begin
+      if (!s9_better) begin
+        block_busy_clear[s9_buffer[0]] = 1'b1;
       end else if (block_best_valid) begin
         block_busy_clear[block_best_buffer] = 1'b1;
       end
@@ -517,12 +726,12 @@ module txs_decide
       leaf_busy <= '0;
       block_busy <= '0;
     end else begin
-      if (leaf_end) begin
+      if (s9_leaf_end) begin
         leaf_best_valid <= 1'b0;
-      end else if (s5_valid && !s5_stream) begin
+      end else if (s9_valid && !s9_stream) begin
         leaf_best_valid <= 1'b1;
       end
-      if (s5_valid && s5_stream) begin
+      if (s9_valid && s9_stream) begin
         block_best_valid <= 1'b1;
       end
       leaf_busy <= (leaf_busy & ~leaf_busy_clear) | leaf_busy_set;
@@ -534,13 +743,17 @@ module txs_decide
     // Checks from the first reset
     static bit reset_seen = 1'b0;
 
-    if (reset_seen && !rst && beat && first_beat && !beat_stream) begin
+    if (reset_seen && !rst && in_valid && first_beat && !beat_stream) begin
       assert (!(&leaf_busy))
         else $error("no free leaf reconstruction buffer");
     end
-    if (reset_seen && !rst && beat && first_beat && beat_stream) begin
+    if (reset_seen && !rst && in_valid && first_beat && beat_stream) begin
       assert (!(&block_busy))
         else $error("no free 8x8 reconstruction buffer");
+    end
+    if (reset_seen && !rst && s8_valid && s9_valid) begin
+      assert (s8_stream != s9_stream)
+        else $error("verdicts of one stream in consecutive cycles");
     end
     reset_seen <= reset_seen | rst;
   end
@@ -552,9 +765,9 @@ module txs_decide
     for (int l = 0; l < 4; l++) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
-          if (leaf_end && s5_leaf == 2'(l)) begin
+          if (recon_write[l][r]) begin
             recon_block[8 * (32 * (l / 2) + 8 * r + 4 * (l % 2) + c) +: 8]
-              <= leaf_buffer[leaf_winner_buffer][4 * r + c];
+              <= leaf_buffer[recon_select[r]][4 * r + c];
           end
         end
       end
@@ -569,60 +782,93 @@ module txs_decide
   logic        leaf_total_final;
   logic [31:0] leaf_total_cost;
   logic [6:0]  leaf_total_nonzero;
-  logic [32:0] cost4_sum;
-  logic [31:0] cost4;
   logic [6:0]  nonzero4;
   logic [11:0] type4;
   logic        leaves_done;
   logic        block_done8;
-  logic        block_done8_late;
+  logic [1:0]  block_done8_delay;
   logic        decided;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (leaf_end && s5_leaf == 2'(l)) begin
+      if (s9_leaf_end && s9_leaf == 2'(l)) begin
         type4[3 * l +: 3] <= leaf_winner_type;
       end
     end
     leaf_total_cost <= leaf_winner_cost;
     leaf_total_nonzero <= leaf_winner_nonzero;
-    leaf_total_final <= (s5_leaf == 2'd3);
+    leaf_total_final <= (s9_leaf == 2'd3);
   end
 
-  assign cost4_sum = 33'(cost4) + 33'(leaf_total_cost);
+  // Leaf cost sum, low half then high half. The sum is kept to 34 bits and
+  // saturated only where it leaves, which gives the same result as
+  // saturating each step.
+  logic [16:0] cost4_low_sum;
+  logic [15:0] cost4_low;
+  logic        cost4_carry;
+  logic [15:0] leaf_total_high;
+  logic        leaf_high_valid;
+  logic        leaf_high_final;
+  logic [17:0] cost4_high_sum;
+  logic [17:0] cost4_high;
+  logic [33:0] cost4_wide;
+  logic [31:0] cost4;
+
+  assign cost4_low_sum = 17'(cost4_low) + 17'(leaf_total_cost[15:0]);
 
   always_ff @(posedge clk) begin
     if (block_start) begin
-      cost4 <= '0;
+      cost4_low <= '0;
       nonzero4 <= '0;
     end else if (leaf_total_valid) begin
-      cost4 <= cost4_sum[32] ? 32'hFFFF_FFFF : cost4_sum[31:0];
+      cost4_low <= cost4_low_sum[15:0];
       nonzero4 <= nonzero4 + leaf_total_nonzero;
     end
   end
+
+  always_ff @(posedge clk) begin
+    cost4_carry <= cost4_low_sum[16];
+    leaf_total_high <= leaf_total_cost[31:16];
+    leaf_high_final <= leaf_total_final;
+  end
+
+  assign cost4_high_sum = cost4_high + 18'(leaf_total_high) + 18'(cost4_carry);
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      cost4_high <= '0;
+    end else if (leaf_high_valid) begin
+      cost4_high <= cost4_high_sum;
+    end
+  end
+
+  assign cost4_wide = {cost4_high, cost4_low};
+  assign cost4 = (|cost4_high[17:16]) ? 32'hFFFF_FFFF : cost4_wide[31:0];
 
   // Both streams end, then the decision follows DECIDE_DEPTH after the
   // later of the two verdicts.
   logic decide_now;
 
-  assign decide_now = leaves_done && block_done8_late && !decided;
+  assign decide_now = leaves_done && block_done8_delay[1] && !decided;
 
   always_ff @(posedge clk) begin
     if (rst || block_start) begin
       leaf_total_valid <= 1'b0;
+      leaf_high_valid <= 1'b0;
       leaves_done <= 1'b0;
       block_done8 <= 1'b0;
-      block_done8_late <= 1'b0;
+      block_done8_delay <= '0;
       decided <= 1'b0;
     end else begin
-      leaf_total_valid <= leaf_end;
-      if (leaf_total_valid && leaf_total_final) begin
+      leaf_total_valid <= s9_leaf_end;
+      leaf_high_valid <= leaf_total_valid;
+      if (leaf_high_valid && leaf_high_final) begin
         leaves_done <= 1'b1;
       end
-      if (block_end8) begin
+      if (s9_block_end) begin
         block_done8 <= 1'b1;
       end
-      block_done8_late <= block_done8;
+      block_done8_delay <= {block_done8_delay[0], block_done8};
       if (decide_now) begin
         decided <= 1'b1;
       end
@@ -655,7 +901,7 @@ module txs_decide
   logic split;
   logic [6:0] chosen_nonzero;
 
-  assign split = cost4 < block_best_cost;
+  assign split = cost4_wide < 34'(block_best_cost);
   assign chosen_nonzero = split ? nonzero4 : block_best_nonzero;
 
   always_ff @(posedge clk) begin
@@ -694,18 +940,18 @@ module txs_decide
   logic [31:0] pair_low [2];
 
   always_comb begin
-    if (s5_stream) begin
-      cost_index = {2'd0, s5_type};
-      cost_word = {2'd0, s5_type} >> 1;
+    if (s8_stream) begin
+      cost_index = {2'd0, s8_type};
+      cost_word = {2'd0, s8_type} >> 1;
     end else begin
-      cost_index = {s5_leaf, 3'd0} - {3'd0, s5_leaf} + {2'd0, s5_type};
+      cost_index = {s8_leaf, 3'd0} - {3'd0, s8_leaf} + {2'd0, s8_type};
       cost_word = 5'd4 + (cost_index >> 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid && !cost_index[0]) begin
-      pair_low[s5_stream] <= s5_cost;
+    if (s8_valid && !cost_index[0]) begin
+      pair_low[s8_stream] <= s8_cost;
     end
   end
 
@@ -713,16 +959,16 @@ module txs_decide
     if (rst) begin
       ct_wr_valid <= 1'b0;
     end else begin
-      ct_wr_valid <= s5_valid && (cost_index[0] || block_end8);
+      ct_wr_valid <= s8_valid && (cost_index[0] || s8_block_end);
     end
   end
 
   always_ff @(posedge clk) begin
     ct_wr_addr <= slot_base + 8'(cost_word);
-    if (block_end8) begin
-      ct_wr_data <= {24'd0, header_tag, s5_cost};
+    if (s8_block_end) begin
+      ct_wr_data <= {24'd0, header_tag, s8_cost};
     end else begin
-      ct_wr_data <= {s5_cost, pair_low[s5_stream]};
+      ct_wr_data <= {s8_cost, pair_low[s8_stream]};
     end
   end
 

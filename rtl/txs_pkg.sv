@@ -18,8 +18,8 @@ package txs_pkg;
   localparam int INV_DEPTH4  = 4;
   localparam int INV_DEPTH8  = 9;
   localparam int RATE_DEPTH  = 3;
-  localparam int COST_DEPTH  = 6;
-  localparam int DECIDE_DEPTH = 2;
+  localparam int COST_DEPTH  = 11;
+  localparam int DECIDE_DEPTH = 3;
 
   // Kernels
   localparam logic [1:0] KERNEL_DCT  = 2'd0;
