@@ -62,7 +62,7 @@ module txs_decide
   localparam logic [2:0] LAST_TYPE = 3'd6;
 
   // Stage counts below, from the last residual beat
-  localparam int VERDICT_STAGES = 11;
+  localparam int VERDICT_STAGES = 12;
   localparam int DECISION_STAGES = 3;
 
   if (COST_DEPTH != VERDICT_STAGES) begin : g_cost_depth
@@ -73,7 +73,7 @@ module txs_decide
     $fatal(1, "DECIDE_DEPTH differs from the decision pipeline");
   end
 
-  // An entry is held from two cycles after its rate to four cycles after
+  // An entry is held from four cycles after its rate to four cycles after
   // the candidate's last beat, one more candidate than the schedule counts.
   if (RATE_QUEUE_DEPTH >= RATE_ENTRIES) begin : g_rate_entries
     $fatal(1, "rate entries fewer than the schedule needs");
@@ -85,21 +85,24 @@ module txs_decide
   // Lambda times rate
   // --------------------------------------------------------------------------
 
+  // The rate is valid by the candidate's last residual beat and read four
+  // cycles after it, so the product takes three stages before its write.
+  localparam int RATE_PARTS = 4;
+
   // Lambda copies, one per partial product, kept apart in synthesis
-  (* keep *) logic [15:0] lambda_low;
-  (* keep *) logic [15:0] lambda_high;
+  (* keep *) logic [15:0] lambda_copy [RATE_PARTS];
 
   always_ff @(posedge clk) begin
-    lambda_low <= lambda;
-    lambda_high <= lambda;
+    for (int p = 0; p < RATE_PARTS; p++) begin
+      lambda_copy[p] <= lambda;
+    end
   end
 
-  // Partial products
+  // Partial products, four rate bits each
   logic        product_valid;
   logic        product_stream;
   logic [1:0]  product_entry;
-  logic [23:0] product_low;
-  logic [23:0] product_high;
+  logic [19:0] product_part [RATE_PARTS];
   logic [6:0]  product_nonzero;
 
   always_ff @(posedge clk) begin
@@ -110,12 +113,80 @@ module txs_decide
     end
   end
 
+  // Shifted rows are summed as additions, because the multiplier that
+  // synthesis builds for a product ends in a ripple-carry adder.
+  logic [19:0] part_sum [RATE_PARTS];
+
+  always_comb begin
+    for (int p = 0; p < RATE_PARTS; p++) begin
+      part_sum[p] = '0;
+      for (int j = 0; j < 4; j++) begin
+        part_sum[p] = part_sum[p] + (20'(lambda_copy[p] & {16{rate[4 * p + j]}}) << j);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     product_stream <= rate_tag.size8;
     product_entry <= rate_tag.ttype[1:0];
-    product_low <= lambda_low * rate[7:0];
-    product_high <= lambda_high * rate[15:8];
+    product_part <= part_sum;
     product_nonzero <= rate_nonzero;
+  end
+
+  // Products of the low and high rate bytes
+  logic        byte_valid;
+  logic        byte_stream;
+  logic [1:0]  byte_entry;
+  logic [23:0] byte_low;
+  logic [23:0] byte_high;
+  logic [6:0]  byte_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      byte_valid <= 1'b0;
+    end else begin
+      byte_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_stream <= product_stream;
+    byte_entry <= product_entry;
+    byte_low <= 24'(product_part[0]) + {product_part[1], 4'd0};
+    byte_high <= 24'(product_part[2]) + {product_part[3], 4'd0};
+    byte_nonzero <= product_nonzero;
+  end
+
+  // Product halves, the carry into the high half kept apart
+  logic [8:0]  middle_sum;
+  logic [15:0] sum_low;
+  logic        sum_carry;
+  logic [15:0] sum_high;
+  logic [6:0]  sum_nonzero;
+
+  assign middle_sum = 9'(byte_low[15:8]) + 9'(byte_high[7:0]);
+
+  always_ff @(posedge clk) begin
+    sum_low <= {middle_sum[7:0], byte_low[7:0]};
+    sum_carry <= middle_sum[8];
+    sum_high <= 16'(byte_low[23:16]) + byte_high[23:8];
+    sum_nonzero <= byte_nonzero;
+  end
+
+  // Entry write enables, one-hot by stream and entry
+  logic [RATE_ENTRIES-1:0] rate_write [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rate_write[0] <= '0;
+      rate_write[1] <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int e = 0; e < RATE_ENTRIES; e++) begin
+          rate_write[s][e] <= byte_valid && byte_stream == 1'(s) && byte_entry == 2'(e);
+        end
+      end
+    end
   end
 
   // Entries by stream and type modulo four
@@ -124,9 +195,13 @@ module txs_decide
   logic [RATE_ENTRIES-1:0] rate_full [2];
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      rate_cost[product_stream][product_entry] <= 32'(product_low) + {product_high, 8'd0};
-      rate_count[product_stream][product_entry] <= product_nonzero;
+    for (int s = 0; s < 2; s++) begin
+      for (int e = 0; e < RATE_ENTRIES; e++) begin
+        if (rate_write[s][e]) begin
+          rate_cost[s][e] <= {sum_high + 16'(sum_carry), sum_low};
+          rate_count[s][e] <= sum_nonzero;
+        end
+      end
     end
   end
 
@@ -148,9 +223,21 @@ module txs_decide
     end
   end
 
+  // Tag fields of the sample selects, one copy per lane
+  (* keep *) logic [2:0] lane_index [LANES];
+  (* keep *) logic [1:0] lane_part [LANES];
+  (* keep *) logic [1:0] lane_leaf [LANES];
+  (* keep *) logic       lane_size8 [LANES];
+
   always_ff @(posedge clk) begin
     in_tag <= res_tag;
     in_data <= res_data;
+    for (int k = 0; k < LANES; k++) begin
+      lane_index[k] <= res_tag.index;
+      lane_part[k] <= res_tag.part;
+      lane_leaf[k] <= res_tag.leaf;
+      lane_size8[k] <= res_tag.size8;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -201,24 +288,24 @@ module txs_decide
 
   // Prediction and source samples
   logic [2:0] lane_row [LANES];
-  logic [2:0] lane_column;
+  logic [2:0] lane_column [LANES];
   logic [2:0] block_row [LANES];
-  logic [2:0] block_column;
+  logic [2:0] block_column [LANES];
   logic [7:0] lane_pred [LANES];
   logic [7:0] lane_source [LANES];
 
   always_comb begin
-    lane_column = in_tag.index;
-    block_column = beat_stream ? lane_column : {in_tag.leaf[0], lane_column[1:0]};
     for (int k = 0; k < LANES; k++) begin
-      lane_row[k] = 3'(int'(in_tag.part) * LANES + k);
-      block_row[k] = beat_stream ? lane_row[k] : {in_tag.leaf[1], lane_row[k][1:0]};
-      if (beat_stream) begin
-        lane_pred[k] = pred8[8 * {lane_row[k], lane_column} +: 8];
+      lane_column[k] = lane_index[k];
+      block_column[k] = lane_size8[k] ? lane_column[k] : {lane_leaf[k][0], lane_column[k][1:0]};
+      lane_row[k] = 3'(int'(lane_part[k]) * LANES + k);
+      block_row[k] = lane_size8[k] ? lane_row[k] : {lane_leaf[k][1], lane_row[k][1:0]};
+      if (lane_size8[k]) begin
+        lane_pred[k] = pred8[8 * {lane_row[k], lane_column[k]} +: 8];
       end else begin
-        lane_pred[k] = pred_leaf[8 * {lane_row[k][1:0], lane_column[1:0]} +: 8];
+        lane_pred[k] = pred_leaf[8 * {lane_row[k][1:0], lane_column[k][1:0]} +: 8];
       end
-      lane_source[k] = src_block[8 * {block_row[k], block_column} +: 8];
+      lane_source[k] = src_block[8 * {block_row[k], block_column[k]} +: 8];
     end
   end
 
@@ -271,6 +358,9 @@ module txs_decide
   logic [7:0] s2_recon [LANES];
   logic [7:0] s2_source [LANES];
 
+  // Reconstruction copy for the difference, apart from the buffer writes
+  (* keep *) logic [7:0] s2_recon_difference [LANES];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -283,7 +373,47 @@ module txs_decide
     s2_tag <= s1_tag;
     s2_buffer <= s1_buffer;
     s2_recon <= lane_recon;
+    s2_recon_difference <= lane_recon;
     s2_source <= s1_source;
+  end
+
+  // Buffer write enables, one-hot by buffer, part and index
+  localparam int BLOCK_PARTS = 8 / LANES;
+  localparam int LEAF_PARTS = (LANES >= 4) ? 1 : 4 / LANES;
+
+  logic [7:0] block_write [BLOCK_BUFFERS][BLOCK_PARTS];
+  logic [3:0] leaf_write [LEAF_BUFFERS][LEAF_PARTS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < BLOCK_BUFFERS; b++) begin
+        for (int p = 0; p < BLOCK_PARTS; p++) begin
+          block_write[b][p] <= '0;
+        end
+      end
+      for (int b = 0; b < LEAF_BUFFERS; b++) begin
+        for (int p = 0; p < LEAF_PARTS; p++) begin
+          leaf_write[b][p] <= '0;
+        end
+      end
+    end else begin
+      for (int b = 0; b < BLOCK_BUFFERS; b++) begin
+        for (int p = 0; p < BLOCK_PARTS; p++) begin
+          for (int i = 0; i < 8; i++) begin
+            block_write[b][p][i] <= s1_valid && s1_tag.size8 && s1_buffer[0] == 1'(b)
+                                    && s1_tag.part == 2'(p) && s1_tag.index == 3'(i);
+          end
+        end
+      end
+      for (int b = 0; b < LEAF_BUFFERS; b++) begin
+        for (int p = 0; p < LEAF_PARTS; p++) begin
+          for (int i = 0; i < 4; i++) begin
+            leaf_write[b][p][i] <= s1_valid && !s1_tag.size8 && s1_buffer == 2'(b)
+                                   && s1_tag.part == 2'(p) && s1_tag.index[1:0] == 2'(i);
+          end
+        end
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -294,14 +424,26 @@ module txs_decide
   logic [15:0][7:0] leaf_buffer [LEAF_BUFFERS];
 
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_tag.size8) begin
-      for (int k = 0; k < LANES; k++) begin
-        block_buffer[s2_buffer[0]][{3'(int'(s2_tag.part) * LANES + k), s2_tag.index}] <= s2_recon[k];
+    for (int b = 0; b < BLOCK_BUFFERS; b++) begin
+      for (int p = 0; p < BLOCK_PARTS; p++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (block_write[b][p][i]) begin
+            for (int k = 0; k < LANES; k++) begin
+              block_buffer[b][{3'(p * LANES + k), 3'(i)}] <= s2_recon[k];
+            end
+          end
+        end
       end
     end
-    if (s2_valid && !s2_tag.size8) begin
-      for (int k = 0; k < LANES; k++) begin
-        leaf_buffer[s2_buffer][{2'(int'(s2_tag.part) * LANES + k), s2_tag.index[1:0]}] <= s2_recon[k];
+    for (int b = 0; b < LEAF_BUFFERS; b++) begin
+      for (int p = 0; p < LEAF_PARTS; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (leaf_write[b][p][i]) begin
+            for (int k = 0; k < LANES; k++) begin
+              leaf_buffer[b][{2'(p * LANES + k), 2'(i)}] <= s2_recon[k];
+            end
+          end
+        end
       end
     end
   end
@@ -323,12 +465,13 @@ module txs_decide
     s3_tag <= s2_tag;
     s3_buffer <= s2_buffer;
     for (int k = 0; k < LANES; k++) begin
-      s3_difference[k] <= (s2_source[k] > s2_recon[k]) ? s2_source[k] - s2_recon[k] : s2_recon[k] - s2_source[k];
+      s3_difference[k] <= (s2_source[k] > s2_recon_difference[k]) ? s2_source[k] - s2_recon_difference[k]
+                                                                   : s2_recon_difference[k] - s2_source[k];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: squares, rate entry
+  // Stage 3: square halves, rate entry
   // --------------------------------------------------------------------------
 
   logic [1:0] s3_entry;
@@ -337,12 +480,14 @@ module txs_decide
   assign s3_entry = s3_tag.ttype[1:0];
   assign s3_end = s3_valid && s3_tag.last;
 
+  // Square halves and cross product of each difference
   logic        s4_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   tag_t        s4_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  s4_buffer;
-  logic [15:0] s4_square [LANES];
+  logic [15:0] s4_square_halves [LANES];
+  logic [7:0]  s4_cross [LANES];
   logic [31:0] s4_rate;
   logic [6:0]  s4_nonzero;
 
@@ -358,7 +503,9 @@ module txs_decide
     s4_tag <= s3_tag;
     s4_buffer <= s3_buffer;
     for (int k = 0; k < LANES; k++) begin
-      s4_square[k] <= s3_difference[k] * s3_difference[k];
+      s4_square_halves[k] <= {8'(s3_difference[k][7:4]) * 8'(s3_difference[k][7:4]),
+                              8'(s3_difference[k][3:0]) * 8'(s3_difference[k][3:0])};
+      s4_cross[k] <= s3_difference[k][7:4] * s3_difference[k][3:0];
     end
     s4_rate <= rate_cost[s3_tag.size8][s3_entry];
     s4_nonzero <= rate_count[s3_tag.size8][s3_entry];
@@ -372,7 +519,7 @@ module txs_decide
     end else begin
       for (int s = 0; s < 2; s++) begin
         for (int e = 0; e < RATE_ENTRIES; e++) begin
-          if (product_valid && product_stream == 1'(s) && product_entry == 2'(e)) begin
+          if (rate_write[s][e]) begin
             rate_full[s][e] <= 1'b1;
           end else if (s3_end && s3_tag.size8 == 1'(s) && s3_entry == 2'(e)) begin
             rate_full[s][e] <= 1'b0;
@@ -389,8 +536,8 @@ module txs_decide
     // checks off until the first reset, because the state before it is random.
     static bit reset_seen = 1'b0;
 
-    if (reset_seen && !rst && product_valid) begin
-      assert (!rate_full[product_stream][product_entry])
+    if (reset_seen && !rst) begin
+      assert ((rate_write[0] & rate_full[0]) == '0 && (rate_write[1] & rate_full[1]) == '0)
         else $error("rate entry overwritten before use");
     end
     if (reset_seen && !rst && s3_end) begin
@@ -401,24 +548,15 @@ module txs_decide
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: beat sum
+  // Stage 4: squares
   // --------------------------------------------------------------------------
-
-  logic [17:0] beat_sse;
-
-  always_comb begin
-    beat_sse = '0;
-    for (int k = 0; k < LANES; k++) begin
-      beat_sse = beat_sse + 18'(s4_square[k]);
-    end
-  end
 
   logic        s5_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   tag_t        s5_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  s5_buffer;
-  logic [17:0] s5_beat;
+  logic [15:0] s5_square [LANES];
   logic [31:0] s5_rate;
   logic [6:0]  s5_nonzero;
 
@@ -433,112 +571,154 @@ module txs_decide
   always_ff @(posedge clk) begin
     s5_tag <= s4_tag;
     s5_buffer <= s4_buffer;
-    s5_beat <= beat_sse;
+    for (int k = 0; k < LANES; k++) begin
+      s5_square[k] <= s4_square_halves[k] + {3'd0, s4_cross[k], 5'd0};
+    end
     s5_rate <= s4_rate;
     s5_nonzero <= s4_nonzero;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: SSE accumulators
+  // Stage 5: beat sum
   // --------------------------------------------------------------------------
 
-  logic [21:0] sse_base;
-  logic [21:0] sse_total;
-  logic [21:0] sse_acc [2];
+  logic [17:0] beat_sse;
   logic        s5_first;
 
   always_comb begin
-    s5_first = (s5_tag.index == 3'd0) && (s5_tag.part == 2'd0);
-    sse_base = s5_first ? '0 : sse_acc[s5_tag.size8];
-    sse_total = sse_base + 22'(s5_beat);
-  end
-
-  always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      sse_acc[s5_tag.size8] <= sse_total;
+    beat_sse = '0;
+    for (int k = 0; k < LANES; k++) begin
+      beat_sse = beat_sse + 18'(s5_square[k]);
     end
+    s5_first = (s5_tag.index == 3'd0) && (s5_tag.part == 2'd0);
   end
 
   logic        s6_valid;
-  logic        s6_stream;
-  logic [1:0]  s6_leaf;
-  logic [2:0]  s6_type;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        s6_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  s6_buffer;
-  logic [21:0] s6_sse;
+  logic [17:0] s6_beat;
   logic [31:0] s6_rate;
   logic [6:0]  s6_nonzero;
+  logic [1:0]  s6_sse_keep;
+  logic [1:0]  s6_sse_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s6_valid <= 1'b0;
+      s6_sse_keep <= '0;
+      s6_sse_write <= '0;
     end else begin
-      s6_valid <= s5_valid && s5_tag.last;
+      s6_valid <= s5_valid;
+      for (int s = 0; s < 2; s++) begin
+        s6_sse_keep[s] <= s5_valid && !s5_first && s5_tag.size8 == 1'(s);
+        s6_sse_write[s] <= s5_valid && s5_tag.size8 == 1'(s);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    s6_stream <= s5_tag.size8;
-    s6_leaf <= s5_tag.leaf;
-    s6_type <= s5_tag.ttype;
+    s6_tag <= s5_tag;
     s6_buffer <= s5_buffer;
-    s6_sse <= sse_total;
+    s6_beat <= beat_sse;
     s6_rate <= s5_rate;
     s6_nonzero <= s5_nonzero;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: cost, low half
+  // Stage 6: SSE accumulators, low half
   // --------------------------------------------------------------------------
 
-  logic [16:0] cost_low_sum;
+  // The high half adds the carry of the low half one cycle later.
+  logic [15:0] sse_low_base;
+  logic [16:0] sse_low_sum;
+  logic [15:0] sse_low_acc [2];
 
-  assign cost_low_sum = 17'(s6_sse[15:0]) + 17'(s6_rate[15:0]);
+  always_comb begin
+    sse_low_base = ({16{s6_sse_keep[0]}} & sse_low_acc[0]) | ({16{s6_sse_keep[1]}} & sse_low_acc[1]);
+    sse_low_sum = 17'(sse_low_base) + 17'(s6_beat[15:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (s6_sse_write[s]) begin
+        sse_low_acc[s] <= sse_low_sum[15:0];
+      end
+    end
+  end
 
   logic        s7_valid;
   logic        s7_stream;
   logic [1:0]  s7_leaf;
   logic [2:0]  s7_type;
   logic [1:0]  s7_buffer;
-  logic [15:0] s7_cost_low;
-  logic        s7_carry;
-  logic [5:0]  s7_sse_high;
-  logic [15:0] s7_rate_high;
+  logic [15:0] s7_sse_low;
+  logic        s7_sse_carry;
+  logic [1:0]  s7_beat_high;
+  logic [1:0]  s7_sse_keep;
+  logic [1:0]  s7_sse_write;
+  logic [31:0] s7_rate;
   logic [6:0]  s7_nonzero;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s7_valid <= 1'b0;
+      s7_sse_keep <= '0;
+      s7_sse_write <= '0;
     end else begin
-      s7_valid <= s6_valid;
+      s7_valid <= s6_valid && s6_tag.last;
+      s7_sse_keep <= s6_sse_keep;
+      s7_sse_write <= s6_sse_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    s7_stream <= s6_stream;
-    s7_leaf <= s6_leaf;
-    s7_type <= s6_type;
+    s7_stream <= s6_tag.size8;
+    s7_leaf <= s6_tag.leaf;
+    s7_type <= s6_tag.ttype;
     s7_buffer <= s6_buffer;
-    s7_cost_low <= cost_low_sum[15:0];
-    s7_carry <= cost_low_sum[16];
-    s7_sse_high <= s6_sse[21:16];
-    s7_rate_high <= s6_rate[31:16];
+    s7_sse_low <= sse_low_sum[15:0];
+    s7_sse_carry <= sse_low_sum[16];
+    s7_beat_high <= s6_beat[17:16];
+    s7_rate <= s6_rate;
     s7_nonzero <= s6_nonzero;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: cost, high half and saturation
+  // Stage 7: SSE high half, cost low half
   // --------------------------------------------------------------------------
 
-  logic [16:0] cost_high_sum;
+  logic [5:0] sse_high_base;
+  logic [5:0] sse_high_sum;
+  logic [5:0] sse_high_acc [2];
 
-  assign cost_high_sum = 17'(s7_rate_high) + 17'(s7_sse_high) + 17'(s7_carry);
+  always_comb begin
+    sse_high_base = ({6{s7_sse_keep[0]}} & sse_high_acc[0]) | ({6{s7_sse_keep[1]}} & sse_high_acc[1]);
+    sse_high_sum = sse_high_base + 6'(s7_beat_high) + 6'(s7_sse_carry);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (s7_sse_write[s]) begin
+        sse_high_acc[s] <= sse_high_sum;
+      end
+    end
+  end
+
+  logic [16:0] cost_low_sum;
+
+  assign cost_low_sum = 17'(s7_sse_low) + 17'(s7_rate[15:0]);
 
   logic        s8_valid;
   logic        s8_stream;
   logic [1:0]  s8_leaf;
   logic [2:0]  s8_type;
   logic [1:0]  s8_buffer;
-  logic [31:0] s8_cost;
+  logic [15:0] s8_cost_low;
+  logic        s8_carry;
+  logic [5:0]  s8_sse_high;
+  logic [15:0] s8_rate_high;
   logic [6:0]  s8_nonzero;
 
   always_ff @(posedge clk) begin
@@ -554,12 +734,48 @@ module txs_decide
     s8_leaf <= s7_leaf;
     s8_type <= s7_type;
     s8_buffer <= s7_buffer;
-    s8_cost <= cost_high_sum[16] ? 32'hFFFF_FFFF : {cost_high_sum[15:0], s7_cost_low};
+    s8_cost_low <= cost_low_sum[15:0];
+    s8_carry <= cost_low_sum[16];
+    s8_sse_high <= sse_high_sum;
+    s8_rate_high <= s7_rate[31:16];
     s8_nonzero <= s7_nonzero;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: compare with the best
+  // Stage 8: cost, high half and saturation
+  // --------------------------------------------------------------------------
+
+  logic [16:0] cost_high_sum;
+
+  assign cost_high_sum = 17'(s8_rate_high) + 17'(s8_sse_high) + 17'(s8_carry);
+
+  logic        s9_valid;
+  logic        s9_stream;
+  logic [1:0]  s9_leaf;
+  logic [2:0]  s9_type;
+  logic [1:0]  s9_buffer;
+  logic [31:0] s9_cost;
+  logic [6:0]  s9_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s9_valid <= 1'b0;
+    end else begin
+      s9_valid <= s8_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s9_stream <= s8_stream;
+    s9_leaf <= s8_leaf;
+    s9_type <= s8_type;
+    s9_buffer <= s8_buffer;
+    s9_cost <= cost_high_sum[16] ? 32'hFFFF_FFFF : {cost_high_sum[15:0], s8_cost_low};
+    s9_nonzero <= s8_nonzero;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 9: compare with the best
   // --------------------------------------------------------------------------
 
   logic        leaf_best_valid;
@@ -577,57 +793,57 @@ module txs_decide
   // The compare reads the best one cycle before the verdict writes it. The
   // verdicts of one stream are at least four cycles apart, so the best has
   // settled by then.
-  logic s8_better;
-  logic s8_leaf_end;
-  logic s8_block_end;
+  logic s9_better;
+  logic s9_leaf_end;
+  logic s9_block_end;
 
   always_comb begin
-    if (s8_stream) begin
-      s8_better = !block_best_valid || ({s8_cost, s8_type} < {block_best_cost, block_best_type});
+    if (s9_stream) begin
+      s9_better = !block_best_valid || ({s9_cost, s9_type} < {block_best_cost, block_best_type});
     end else begin
-      s8_better = !leaf_best_valid || ({s8_cost, s8_type} < {leaf_best_cost, leaf_best_type});
+      s9_better = !leaf_best_valid || ({s9_cost, s9_type} < {leaf_best_cost, leaf_best_type});
     end
-    s8_leaf_end = s8_valid && !s8_stream && (s8_type == LAST_TYPE);
-    s8_block_end = s8_valid && s8_stream && (s8_type == LAST_TYPE);
+    s9_leaf_end = s9_valid && !s9_stream && (s9_type == LAST_TYPE);
+    s9_block_end = s9_valid && s9_stream && (s9_type == LAST_TYPE);
   end
 
-  logic        s9_valid;
-  logic        s9_better;
-  logic        s9_stream;
-  logic [1:0]  s9_leaf;
-  logic [2:0]  s9_type;
-  logic [1:0]  s9_buffer;
-  logic [31:0] s9_cost;
-  logic [6:0]  s9_nonzero;
-  logic        s9_leaf_take;
-  logic        s9_block_take;
-  logic        s9_leaf_end;
-  logic        s9_block_end;
+  logic        s10_valid;
+  logic        s10_better;
+  logic        s10_stream;
+  logic [1:0]  s10_leaf;
+  logic [2:0]  s10_type;
+  logic [1:0]  s10_buffer;
+  logic [31:0] s10_cost;
+  logic [6:0]  s10_nonzero;
+  logic        s10_leaf_take;
+  logic        s10_block_take;
+  logic        s10_leaf_end;
+  logic        s10_block_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s9_valid <= 1'b0;
-      s9_leaf_take <= 1'b0;
-      s9_block_take <= 1'b0;
-      s9_leaf_end <= 1'b0;
-      s9_block_end <= 1'b0;
+      s10_valid <= 1'b0;
+      s10_leaf_take <= 1'b0;
+      s10_block_take <= 1'b0;
+      s10_leaf_end <= 1'b0;
+      s10_block_end <= 1'b0;
     end else begin
-      s9_valid <= s8_valid;
-      s9_leaf_take <= s8_valid && !s8_stream && s8_better;
-      s9_block_take <= s8_valid && s8_stream && s8_better;
-      s9_leaf_end <= s8_leaf_end;
-      s9_block_end <= s8_block_end;
+      s10_valid <= s9_valid;
+      s10_leaf_take <= s9_valid && !s9_stream && s9_better;
+      s10_block_take <= s9_valid && s9_stream && s9_better;
+      s10_leaf_end <= s9_leaf_end;
+      s10_block_end <= s9_block_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    s9_better <= s8_better;
-    s9_stream <= s8_stream;
-    s9_leaf <= s8_leaf;
-    s9_type <= s8_type;
-    s9_buffer <= s8_buffer;
-    s9_cost <= s8_cost;
-    s9_nonzero <= s8_nonzero;
+    s10_better <= s9_better;
+    s10_stream <= s9_stream;
+    s10_leaf <= s9_leaf;
+    s10_type <= s9_type;
+    s10_buffer <= s9_buffer;
+    s10_cost <= s9_cost;
+    s10_nonzero <= s9_nonzero;
   end
 
   // Leaf winner write enables and buffer selects, one copy per row of a leaf
@@ -642,19 +858,19 @@ module txs_decide
       end
     end else begin
       for (int l = 0; l < 4; l++) begin
-        recon_write[l] <= {4{s8_leaf_end && s8_leaf == 2'(l)}};
+        recon_write[l] <= {4{s9_leaf_end && s9_leaf == 2'(l)}};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      recon_select[r] <= s8_better ? s8_buffer : leaf_best_buffer;
+      recon_select[r] <= s9_better ? s9_buffer : leaf_best_buffer;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 9: verdict
+  // Stage 10: verdict
   // --------------------------------------------------------------------------
 
   logic [31:0] leaf_winner_cost;
@@ -662,24 +878,24 @@ module txs_decide
   logic [6:0]  leaf_winner_nonzero;
 
   always_comb begin
-    leaf_winner_cost = s9_better ? s9_cost : leaf_best_cost;
-    leaf_winner_type = s9_better ? s9_type : leaf_best_type;
-    leaf_winner_nonzero = s9_better ? s9_nonzero : leaf_best_nonzero;
+    leaf_winner_cost = s10_better ? s10_cost : leaf_best_cost;
+    leaf_winner_type = s10_better ? s10_type : leaf_best_type;
+    leaf_winner_nonzero = s10_better ? s10_nonzero : leaf_best_nonzero;
   end
 
   // Best of each stream
   always_ff @(posedge clk) begin
-    if (s9_block_take) begin
-      block_best_cost <= s9_cost;
-      block_best_type <= s9_type;
-      block_best_buffer <= s9_buffer[0];
-      block_best_nonzero <= s9_nonzero;
+    if (s10_block_take) begin
+      block_best_cost <= s10_cost;
+      block_best_type <= s10_type;
+      block_best_buffer <= s10_buffer[0];
+      block_best_nonzero <= s10_nonzero;
     end
-    if (s9_leaf_take) begin
-      leaf_best_cost <= s9_cost;
-      leaf_best_type <= s9_type;
-      leaf_best_buffer <= s9_buffer;
-      leaf_best_nonzero <= s9_nonzero;
+    if (s10_leaf_take) begin
+      leaf_best_cost <= s10_cost;
+      leaf_best_type <= s10_type;
+      leaf_best_buffer <= s10_buffer;
+      leaf_best_nonzero <= s10_nonzero;
     end
   end
 
@@ -700,19 +916,19 @@ module txs_decide
     if (in_valid && first_beat && beat_stream) begin
       block_busy_set[block_free] = 1'b1;
     end
-    if (s9_valid && !s9_stream) begin
-      if (!s9_better) begin
-        leaf_busy_clear[s9_buffer] = 1'b1;
+    if (s10_valid && !s10_stream) begin
+      if (!s10_better) begin
+        leaf_busy_clear[s10_buffer] = 1'b1;
       end else if (leaf_best_valid) begin
         leaf_busy_clear[leaf_best_buffer] = 1'b1;
       end
     end
-    if (s9_leaf_end) begin
+    if (s10_leaf_end) begin
       leaf_busy_clear = '1;
     end
-    if (s9_valid && s9_stream) begin
-      if (!s9_better) begin
-        block_busy_clear[s9_buffer[0]] = 1'b1;
+    if (s10_valid && s10_stream) begin
+      if (!s10_better) begin
+        block_busy_clear[s10_buffer[0]] = 1'b1;
       end else if (block_best_valid) begin
         block_busy_clear[block_best_buffer] = 1'b1;
       end
@@ -726,12 +942,12 @@ module txs_decide
       leaf_busy <= '0;
       block_busy <= '0;
     end else begin
-      if (s9_leaf_end) begin
+      if (s10_leaf_end) begin
         leaf_best_valid <= 1'b0;
-      end else if (s9_valid && !s9_stream) begin
+      end else if (s10_valid && !s10_stream) begin
         leaf_best_valid <= 1'b1;
       end
-      if (s9_valid && s9_stream) begin
+      if (s10_valid && s10_stream) begin
         block_best_valid <= 1'b1;
       end
       leaf_busy <= (leaf_busy & ~leaf_busy_clear) | leaf_busy_set;
@@ -751,8 +967,8 @@ module txs_decide
       assert (!(&block_busy))
         else $error("no free 8x8 reconstruction buffer");
     end
-    if (reset_seen && !rst && s8_valid && s9_valid) begin
-      assert (s8_stream != s9_stream)
+    if (reset_seen && !rst && s9_valid && s10_valid) begin
+      assert (s9_stream != s10_stream)
         else $error("verdicts of one stream in consecutive cycles");
     end
     reset_seen <= reset_seen | rst;
@@ -791,13 +1007,13 @@ module txs_decide
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (s9_leaf_end && s9_leaf == 2'(l)) begin
+      if (s10_leaf_end && s10_leaf == 2'(l)) begin
         type4[3 * l +: 3] <= leaf_winner_type;
       end
     end
     leaf_total_cost <= leaf_winner_cost;
     leaf_total_nonzero <= leaf_winner_nonzero;
-    leaf_total_final <= (s9_leaf == 2'd3);
+    leaf_total_final <= (s10_leaf == 2'd3);
   end
 
   // Leaf cost sum, low half then high half. The sum is kept to 34 bits and
@@ -860,12 +1076,12 @@ module txs_decide
       block_done8_delay <= '0;
       decided <= 1'b0;
     end else begin
-      leaf_total_valid <= s9_leaf_end;
+      leaf_total_valid <= s10_leaf_end;
       leaf_high_valid <= leaf_total_valid;
       if (leaf_high_valid && leaf_high_final) begin
         leaves_done <= 1'b1;
       end
-      if (s9_block_end) begin
+      if (s10_block_end) begin
         block_done8 <= 1'b1;
       end
       block_done8_delay <= {block_done8_delay[0], block_done8};
@@ -940,18 +1156,18 @@ module txs_decide
   logic [31:0] pair_low [2];
 
   always_comb begin
-    if (s8_stream) begin
-      cost_index = {2'd0, s8_type};
-      cost_word = {2'd0, s8_type} >> 1;
+    if (s9_stream) begin
+      cost_index = {2'd0, s9_type};
+      cost_word = {2'd0, s9_type} >> 1;
     end else begin
-      cost_index = {s8_leaf, 3'd0} - {3'd0, s8_leaf} + {2'd0, s8_type};
+      cost_index = {s9_leaf, 3'd0} - {3'd0, s9_leaf} + {2'd0, s9_type};
       cost_word = 5'd4 + (cost_index >> 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s8_valid && !cost_index[0]) begin
-      pair_low[s8_stream] <= s8_cost;
+    if (s9_valid && !cost_index[0]) begin
+      pair_low[s9_stream] <= s9_cost;
     end
   end
 
@@ -959,16 +1175,16 @@ module txs_decide
     if (rst) begin
       ct_wr_valid <= 1'b0;
     end else begin
-      ct_wr_valid <= s8_valid && (cost_index[0] || s8_block_end);
+      ct_wr_valid <= s9_valid && (cost_index[0] || s9_block_end);
     end
   end
 
   always_ff @(posedge clk) begin
     ct_wr_addr <= slot_base + 8'(cost_word);
-    if (s8_block_end) begin
-      ct_wr_data <= {24'd0, header_tag, s8_cost};
+    if (s9_block_end) begin
+      ct_wr_data <= {24'd0, header_tag, s9_cost};
     end else begin
-      ct_wr_data <= {s8_cost, pair_low[s8_stream]};
+      ct_wr_data <= {s9_cost, pair_low[s9_stream]};
     end
   end
 

@@ -18,7 +18,7 @@ package txs_pkg;
   localparam int INV_DEPTH4  = 4;
   localparam int INV_DEPTH8  = 9;
   localparam int RATE_DEPTH  = 3;
-  localparam int COST_DEPTH  = 11;
+  localparam int COST_DEPTH  = 12;
   localparam int DECIDE_DEPTH = 3;
 
   // Kernels

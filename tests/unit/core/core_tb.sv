@@ -258,9 +258,9 @@ module core_tb;
       if (dut.u_seq.pred_start && !dut.u_seq.pred_start_size8) begin
         leaf_start[dut.u_seq.pred_start_leaf] <= cycle;
       end
-      if (dut.u_decide.s9_leaf_end) begin
-        if (cycle + 1 - leaf_start[dut.u_decide.s9_leaf] > turnaround_max) begin
-          turnaround_max <= cycle + 1 - leaf_start[dut.u_decide.s9_leaf];
+      if (dut.u_decide.s10_leaf_end) begin
+        if (cycle + 1 - leaf_start[dut.u_decide.s10_leaf] > turnaround_max) begin
+          turnaround_max <= cycle + 1 - leaf_start[dut.u_decide.s10_leaf];
         end
       end
     end
@@ -310,9 +310,9 @@ module core_tb;
     if (trace && dut.u_seq.start_pulse) begin
       $display("T %0d start", cycle);
     end
-    if (trace && dut.u_decide.s9_valid) begin
-      $display("T %0d verdict %0d %0d %0d %0d", cycle, dut.u_decide.s9_stream, dut.u_decide.s9_leaf,
-               dut.u_decide.s9_type, dut.u_decide.s9_cost);
+    if (trace && dut.u_decide.s10_valid) begin
+      $display("T %0d verdict %0d %0d %0d %0d", cycle, dut.u_decide.s10_stream, dut.u_decide.s10_leaf,
+               dut.u_decide.s10_type, dut.u_decide.s10_cost);
     end
   end
 
