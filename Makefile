@@ -25,7 +25,7 @@ run = $(1) >> $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds views
-.PHONY: picture check-floorplan ci-checks ci-flow FORCE
+.PHONY: picture check-floorplan check-fanout check-vt report-clock ci-checks ci-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -188,6 +188,23 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
 check-floorplan: $(BUILD)/place.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) \
 	  --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/place.odb
+
+# Fanout after placement, SLVT share and clock arrivals of the final layout
+check-fanout: $(BUILD)/place.odb
+	$(ODB_PYTHON) scripts/check_fanout.py $(BUILD)/place.odb
+
+check-vt: $(BUILD)/final.odb
+	$(ODB_PYTHON) scripts/check_vt.py $(BUILD)/final.odb
+
+# One corner a session, on the extracted parasitics
+report-clock: $(BUILD)/final.odb
+	@for corner in SS FF; do \
+	  REPORT_DB=$(BUILD)/final.odb REPORT_CORNER=$$corner REPORT_SPEF=$(BUILD)/$(DESIGN).spef \
+	    REPORT_REGISTERS=$(BUILD)/clock_$$corner.txt \
+	    $(OPENROAD) scripts/report_clock.tcl > $(BUILD)/clock_$$corner.log 2>&1 || \
+	    { tail -n 3 $(BUILD)/clock_$$corner.log; exit 1; }; \
+	  sed -n '1,/^more than/p' $(BUILD)/clock_$$corner.log; \
+	done
 
 ci-checks: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb CHECK_SDC=constraints/func.sdc $(OPENROAD) flow/ci_checks.tcl \

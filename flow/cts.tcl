@@ -88,6 +88,78 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Gated branches against the free tree
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the clock gates as sinks of their own and their
+# gated groups only coarsely against the free registers. A gate whose group
+# arrives early gets buffers ahead of its clock pin, so that its group, the
+# pass-through stages among them, meets the mean arrival of the registers.
+proc gate_of {block iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc balance_gates {block corner buffer step} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set total 0.0
+  set count 0
+  set groups {}
+  dict for {pin corners} $arrivals {
+    set time [expr {1e12 * [dict get $corners $corner]}]
+    set total [expr {$total + $time}]
+    incr count
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [gate_of $block $iterm]
+    if {$gate ne {}} {
+      dict lappend groups [$gate getName] $time
+    }
+  }
+  set mean [expr {$total / $count}]
+  set inserted 0
+  dict for {name times} $groups {
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set buffers [expr {int(floor(($mean - $group_mean) / $step + 0.5))}]
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set index 0} {$index < $buffers} {incr index} {
+      set clock_net [[$gate findITerm CLK] getNet]
+      insert_buffer -buffer_cell $buffer -net [$clock_net getName] -load_pins [list $name/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name gate_delay_$inserted -net_name gate_delay_net_$inserted
+      incr inserted
+    }
+    puts [format "cts: gate %s, %d registers at %.1f ps against %.1f ps, %d buffers" \
+      $name [llength $times] $group_mean $mean $buffers]
+  }
+  return $inserted
+}
+
+set gate_buffers [balance_gates $block SS $gate_delay_cell $gate_delay_step]
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew -setup -digits 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -230,6 +230,11 @@ set clock_rc_layer   M5
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx12f_ASAP7_75t_L
 
+# Delay ahead of a clock gate whose group arrives early, and what one such
+# buffer adds at SS
+set gate_delay_cell  BUFx4_ASAP7_75t_L
+set gate_delay_step  22.0
+
 # The fakeram hold times need about 50 ps at every corner
 set setup_margin     10.0
 set hold_margin      10.0
