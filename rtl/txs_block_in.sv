@@ -144,22 +144,39 @@ module txs_block_in
   end
 
   // Protocol counters
+  //
+  // Each counter runs in two 16-bit halves. The upper half steps when the
+  // lower half is all ones, which a flag registered one step ahead tells, so
+  // no carry runs through 32 bits and both halves change in the same cycle.
+  localparam int COUNTERS = 3;
+
+  logic        count_event [COUNTERS];
+  logic [15:0] count_low   [COUNTERS];
+  logic [15:0] count_high  [COUNTERS];
+  logic        count_full  [COUNTERS];
+
+  assign count_event[0] = abort;
+  assign count_event[1] = row_beat & ~in_block;
+  assign count_event[2] = row_beat & in_block & dropping & (row_index == 3'd7);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hdr_aborts   <= 32'd0;
-      orphan_rows  <= 32'd0;
-      resync_drops <= 32'd0;
-    end else begin
-      if (abort) begin
-        hdr_aborts <= hdr_aborts + 32'd1;
-      end
-      if (row_beat && !in_block) begin
-        orphan_rows <= orphan_rows + 32'd1;
-      end
-      if (row_beat && in_block && dropping && row_index == 3'd7) begin
-        resync_drops <= resync_drops + 32'd1;
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (rst) begin
+        count_low[n]  <= 16'd0;
+        count_high[n] <= 16'd0;
+        count_full[n] <= 1'b0;
+      end else if (count_event[n]) begin
+        count_low[n]  <= count_low[n] + 16'd1;
+        count_full[n] <= count_low[n] == 16'hFFFE;
+        if (count_full[n]) begin
+          count_high[n] <= count_high[n] + 16'd1;
+        end
       end
     end
   end
+
+  assign hdr_aborts   = {count_high[0], count_low[0]};
+  assign orphan_rows  = {count_high[1], count_low[1]};
+  assign resync_drops = {count_high[2], count_low[2]};
 
 endmodule

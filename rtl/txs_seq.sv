@@ -333,13 +333,27 @@ module txs_seq
   // Status
   // --------------------------------------------------------------------------
 
+  // Block count in two halves, the upper one stepping when a flag kept one
+  // step ahead says that the lower one is all ones
+  logic [15:0] blocks_low;
+  logic [15:0] blocks_high;
+  logic        blocks_low_full;
+
   always_ff @(posedge clk) begin
     if (reset_count) begin
-      stat_blocks <= '0;
+      blocks_low      <= 16'd0;
+      blocks_high     <= 16'd0;
+      blocks_low_full <= 1'b0;
     end else if (final_valid) begin
-      stat_blocks <= stat_blocks + 32'd1;
+      blocks_low      <= blocks_low + 16'd1;
+      blocks_low_full <= blocks_low == 16'hFFFE;
+      if (blocks_low_full) begin
+        blocks_high <= blocks_high + 16'd1;
+      end
     end
   end
+
+  assign stat_blocks = {blocks_high, blocks_low};
 
   always_ff @(posedge clk) begin
     if (reset_control) begin
