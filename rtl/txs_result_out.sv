@@ -419,19 +419,52 @@ module txs_result_out
     end
   end
 
+  // The head loads when it pops or is empty. Its flops are split into groups,
+  // each with its own registered empty flag and enable gate, so that the
+  // ro_ready input reaches a few gates instead of a buffer tree over every
+  // head flop.
+  localparam int HEAD_BITS       = 194;
+  localparam int HEAD_GROUPS     = 8;
+  localparam int HEAD_GROUP_BITS = (HEAD_BITS + HEAD_GROUPS - 1) / HEAD_GROUPS;
+
+  logic [HEAD_BITS-1:0] head_next;
+  logic [HEAD_BITS-1:0] head_word;
+  logic                 head_empty [HEAD_GROUPS];
+  logic                 head_load  [HEAD_GROUPS];
+
   always_ff @(posedge clk) begin
-    if (skid_valid) begin
-      if (pop) begin
-        head_first <= skid_first;
-        head_last  <= skid_last;
-        head_data  <= skid_data;
+    for (int g = 0; g < HEAD_GROUPS; g++) begin
+      if (rst) begin
+        head_empty[g] <= 1'b1;
+      end else begin
+        head_empty[g] <= ~(skid_valid | beat_push | (head_valid & ~pop));
       end
-    end else if (!head_valid || pop) begin
-      head_first <= beat_first;
-      head_last  <= beat_last;
-      head_data  <= beat_data;
     end
-    if (beat_push && (skid_valid || (head_valid && !pop))) begin
+  end
+
+  always_comb begin
+    for (int g = 0; g < HEAD_GROUPS; g++) begin
+      head_load[g] = ro_ready | head_empty[g];
+    end
+  end
+
+  assign head_next = skid_valid ? {skid_first, skid_last, skid_data} : {beat_first, beat_last, beat_data};
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < HEAD_BITS; b++) begin
+      if (head_load[b / HEAD_GROUP_BITS]) begin
+        head_word[b] <= head_next[b];
+      end
+    end
+  end
+
+  assign {head_first, head_last, head_data} = head_word;
+
+  // A beat arriving behind a held head goes to the skid register. Writing it
+  // also when the head pops in the same cycle is harmless, because the skid
+  // then stays empty, and it keeps ro_ready off these enables.
+  always_ff @(posedge clk) begin
+    if (beat_push && head_valid) begin
       skid_first <= beat_first;
       skid_last  <= beat_last;
       skid_data  <= beat_data;
