@@ -424,7 +424,7 @@ module txs_result_out
   // ro_ready input reaches a few gates instead of a buffer tree over every
   // head flop.
   localparam int HEAD_BITS       = 194;
-  localparam int HEAD_GROUPS     = 8;
+  localparam int HEAD_GROUPS     = 16;
   localparam int HEAD_GROUP_BITS = (HEAD_BITS + HEAD_GROUPS - 1) / HEAD_GROUPS;
 
   logic [HEAD_BITS-1:0] head_next;
