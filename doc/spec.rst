@@ -532,7 +532,7 @@ Unit                   Gates  Gated registers                             Enable
                               left column and top-left sample             block end
                               8x8 prediction buffer                       8x8 prediction written
                               leaf prediction and source buffers          leaf prediction written
-``txs_fwd_txfm``       1      8-point stage 6 (control, kernel routing,   8-point vector in stage 5
+``txs_fwd_txfm``       1      8-point stage 8 (control, kernel routing,   8-point vector in stage 7
                               eight values)
 ``txs_fwd_transpose``  40     one group per bank, column and part         write of that group
                               (16 in each 8x8 bank, 4 in each leaf bank)
@@ -839,52 +839,50 @@ table.
 
 The figures below were printed by ``python3 model/schedule.py`` for
 ``LANES`` = 4 and the depths of ``rtl/txs_pkg.sv`` (``PRED_DEPTH`` 3,
-``FWD_DEPTH4`` 4, ``FWD_DEPTH8`` 8, ``QUANT_DEPTH`` 3, ``DEQ_DEPTH`` 2,
+``FWD_DEPTH4`` 5, ``FWD_DEPTH8`` 11, ``QUANT_DEPTH`` 3, ``DEQ_DEPTH`` 2,
 ``INV_DEPTH4`` 4, ``INV_DEPTH8`` 9, ``RATE_DEPTH`` 3, ``COST_DEPTH`` 6,
 ``DECIDE_DEPTH`` 2).
 
 ======  ==========  ==========  ==========
 Leaf    Start slot  Ready slot  Turnaround
 ======  ==========  ==========  ==========
-0       174         263         89
-1       265         354         89
-2       356         445         89
-3       447         536         89
+0       180         270         90
+1       277         367         90
+2       374         464         90
+3       471         561         90
 ======  ==========  ==========  ==========
 
-The worst turnaround is 89 cycles against the bound of 104. The leaf period is
-91 cycles. Three 8x8 candidates finish ahead of leaf 0 and a fourth early in
-its period, one after another every 33 cycles against the 32 forward engine
-slots that each needs. The last three finish in the gaps that the leaves
-leave. The last 8x8 verdict, in slot 557, comes after leaf 3's winner, so the
-decision is valid in slot 559 and the table is 560 slots long.
+The worst turnaround is 90 cycles against the bound of 104. The leaf period is
+97 cycles. The 8x8 candidates run ahead of leaf 0 and then in the gaps that
+the leaves leave. The last verdict of the block is in slot 561, so the
+decision is valid in slot 563 and the table is 564 slots long.
 
 ``txs_seq`` starts the next block's slot 0 two cycles after the decision
-slot, so a block takes ``BLOCK_SLOTS + 1`` cycles, 561 against the block
-period of 576. The top-level testbench's workload measures 561 cycles
+slot, so a block takes ``BLOCK_SLOTS + 1`` cycles, 565 against the block
+period of 576. The top-level testbench's workload measures 565 cycles
 (``bench_block_cycles`` of ``signoff run signoff/sighet_txs.toml --only
 lock,design,bench``). A block in the same block column as the block before it
 starts 4 cycles later, because it reads its top edge only after that block's
-bottom row is written (6.2), so it takes 565 cycles.
+bottom row is written (6.2), so it takes 569 cycles.
 
 The 8-point depths set both how long an 8x8 candidate holds its banks and how
 far the inverse slots of its row pass trail the forward slots. The table below
 gives the block length that the same command printed for copies of
 ``txs_pkg.sv`` with other 8-point depths (``--package`` and ``--output``
-pointing to the copies). The turnaround is 89 in every case.
+pointing to the copies). The turnaround is 90 in every case.
 
 ============  ============  ===========
 FWD_DEPTH8    INV_DEPTH8    BLOCK_SLOTS
 ============  ============  ===========
-8             9             560
-8             7             557
-7             7             552
-6             8             544
-8             6             546
-6             6             535
+11            9             564
+11            7             556
+11            6             551
+10            9             562
+9             9             558
+9             7             558
 ============  ============  ===========
 
-At ``LANES`` = 2 with the present depths the script gives a turnaround of 150
+At ``LANES`` = 2 with the present depths the script gives a turnaround of 155
 against 208 and a table of 1044 slots against a block period of 1152, with
 ``SLOT_BITS`` = 11.
 

@@ -158,36 +158,37 @@ module txs_fwd_txfm
     return rows;
   endfunction
 
-  // Wallace tree of full adders, TERMS rows to two
-  function automatic logic [2*ACC_BITS-1:0] compress(input term_list_t terms);
+  // Wallace tree of full adders from TERMS rows to two, levels first to
+  // last - 1 of the seven
+  function automatic term_list_t reduce(input term_list_t terms, input int first, input int last);
     term_list_t row;
     term_list_t next;
     row = terms;
     for (int level = 0; level < 7; level++) begin
-      next = '0;
-      for (int g = 0; g < TERMS / 3; g++) begin
-        if (g < rows_after(level) / 3) begin
-          next[2 * g] = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
-          next[2 * g + 1] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2])
-                             | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+      if (level >= first && level < last) begin
+        next = '0;
+        for (int g = 0; g < TERMS / 3; g++) begin
+          if (g < rows_after(level) / 3) begin
+            next[2 * g] = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
+            next[2 * g + 1] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2])
+                               | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+          end
         end
-      end
-      for (int r = 0; r < 2; r++) begin
-        if (r < rows_after(level) % 3) begin
-          next[2 * (rows_after(level) / 3) + r] = row[3 * (rows_after(level) / 3) + r];
+        for (int r = 0; r < 2; r++) begin
+          if (r < rows_after(level) % 3) begin
+            next[2 * (rows_after(level) / 3) + r] = row[3 * (rows_after(level) / 3) + r];
+          end
         end
+        row = next;
       end
-      row = next;
     end
-    return {row[1], row[0]};
+    return row;
   endfunction
 
-  function automatic split_t round_split(input term_list_t terms);
-    acc_t              sum_row;
-    acc_t              carry_row;
+  // The low 12 bits of the two final rows resolve into one carry
+  function automatic split_t round_rows(input acc_t sum_row, input acc_t carry_row);
     logic [FRACTION:0] low_sum;
     split_t            result;
-    {carry_row, sum_row} = compress(terms);
     low_sum = {1'b0, sum_row[FRACTION-1:0]} + {1'b0, carry_row[FRACTION-1:0]};
     result.sum = sum_row[ACC_BITS-1:FRACTION];
     result.carry = carry_row[ACC_BITS-1:FRACTION];
@@ -195,8 +196,69 @@ module txs_fwd_txfm
     return result;
   endfunction
 
+  // Rows left after the first level levels, reduced to a rounded value
+  function automatic split_t round_split(input term_list_t terms, input int first);
+    term_list_t rows;
+    rows = reduce(terms, first, 7);
+    return round_rows(rows[0], rows[1]);
+  endfunction
+
+  // Every carry-save sum below ends in an adder of two operands, because
+  // Yosys maps a sum of three (even with a one-bit third) to a ripple chain.
+  // The low bit goes into bit 0 of a carry row, which a shift leaves free.
   function automatic value_t resolve(input split_t value);
-    return value_t'(value.sum + value.carry + VALUE_BITS'(value.low));
+    logic [VALUE_BITS-1:0] sum;
+    logic [VALUE_BITS-1:0] carry;
+    sum = value.sum ^ value.carry;
+    carry = (value.sum & value.carry) << 1;
+    carry[0] = value.low;
+    return value_t'(sum + carry);
+  endfunction
+
+  // Butterfly with a carry-save operand: one full-adder row and one adder
+  function automatic value_t add_split(input value_t a, input split_t b);
+    logic [VALUE_BITS-1:0] sum;
+    logic [VALUE_BITS-1:0] carry;
+    sum = a ^ b.sum ^ b.carry;
+    carry = ((a & b.sum) | (a & b.carry) | (b.sum & b.carry)) << 1;
+    carry[0] = b.low;
+    return value_t'(sum + carry);
+  endfunction
+
+  // a - b = ~(~a + b)
+  function automatic value_t subtract_split(input value_t a, input split_t b);
+    logic [VALUE_BITS-1:0] inverted;
+    logic [VALUE_BITS-1:0] sum;
+    logic [VALUE_BITS-1:0] carry;
+    inverted = ~a;
+    sum = inverted ^ b.sum ^ b.carry;
+    carry = ((inverted & b.sum) | (inverted & b.carry) | (b.sum & b.carry)) << 1;
+    carry[0] = b.low;
+    return value_t'(~(sum + carry));
+  endfunction
+
+  // Adds one bit to a carry-save value in a full-adder row
+  function automatic split_t increment_split(input split_t value, input logic bit_in);
+    logic [VALUE_BITS-1:0] extra;
+    split_t                result;
+    extra = VALUE_BITS'(bit_in);
+    result.sum = value.sum ^ value.carry ^ extra;
+    result.carry = ((value.sum & value.carry) | (value.sum & extra) | (value.carry & extra)) << 1;
+    result.low = value.low;
+    return result;
+  endfunction
+
+  // Sum of four operands through two full-adder rows and one adder
+  function automatic sum_t add4(input sum_t a, input sum_t b, input sum_t c, input sum_t d);
+    sum_t first_sum;
+    sum_t first_carry;
+    sum_t second_sum;
+    sum_t second_carry;
+    first_sum = a ^ b ^ c;
+    first_carry = ((a & b) | (a & c) | (b & c)) << 1;
+    second_sum = first_sum ^ first_carry ^ d;
+    second_carry = ((first_sum & first_carry) | (first_sum & d) | (first_carry & d)) << 1;
+    return second_sum + second_carry;
   endfunction
 
   // A value that bypasses a multiplier travels as its own sum
@@ -223,7 +285,7 @@ module txs_fwd_txfm
   endfunction
 
   function automatic split_t rotate(input sum_t a, input int c0, input sum_t b, input int c1, input int width);
-    return round_split(rotation_terms(a, c0, b, c1, '0, 0, width));
+    return round_split(rotation_terms(a, c0, b, c1, '0, 0, width), 0);
   endfunction
 
   // ==========================================================================
@@ -312,19 +374,19 @@ module txs_fwd_txfm
   end
 
   // ==========================================================================
-  // 8-point path, stage 1: input sums
+  // 8-point path, stage 1: mirror sums
   // ==========================================================================
 
   // Slot layout after this stage, with mirror sums s and differences d
-  //   ADST:     x0, -x7, x4 - x3, -x3 - x4, -x1, x6, x2 - x5, x2 + x5
-  //   DCT:      d0, d3, d1 + d2, d1 - d2, s0 - s3, s1 - s2, s0 + s1 + s2 + s3,
-  //             s0 - s1 - s2 + s3
+  //   ADST:     x0, -x7, x4 - x3, s3, -x1, x6, d2, s2
+  //   DCT:      d0, d3, d1, d2, s0, s1, s3, s2, and the pair s0 + s3, s1 + s2
   //   identity: 2 x
   sum_t mirror_sum [4];
   sum_t mirror_diff [4];
-  sum_t adst8_in [8];
-  sum_t dct8_in [8];
+  sum_t adst8_first [8];
+  sum_t dct8_first [8];
   sum_t stage1 [8];
+  sum_t pair1 [2];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -332,31 +394,34 @@ module txs_fwd_txfm
       mirror_diff[j] = sum_t'(x_1[j]) - sum_t'(x_1[7 - j]);
     end
 
-    adst8_in[0] = sum_t'(x_1[0]);
-    adst8_in[1] = -sum_t'(x_1[7]);
-    adst8_in[2] = -mirror_diff[3];
-    adst8_in[3] = -mirror_sum[3];
-    adst8_in[4] = -sum_t'(x_1[1]);
-    adst8_in[5] = sum_t'(x_1[6]);
-    adst8_in[6] = mirror_diff[2];
-    adst8_in[7] = mirror_sum[2];
+    adst8_first[0] = sum_t'(x_1[0]);
+    adst8_first[1] = -sum_t'(x_1[7]);
+    adst8_first[2] = sum_t'(x_1[4]) - sum_t'(x_1[3]);
+    adst8_first[3] = mirror_sum[3];
+    adst8_first[4] = -sum_t'(x_1[1]);
+    adst8_first[5] = sum_t'(x_1[6]);
+    adst8_first[6] = mirror_diff[2];
+    adst8_first[7] = mirror_sum[2];
 
-    dct8_in[0] = mirror_diff[0];
-    dct8_in[1] = mirror_diff[3];
-    dct8_in[2] = mirror_diff[1] + mirror_diff[2];
-    dct8_in[3] = mirror_diff[1] - mirror_diff[2];
-    dct8_in[4] = mirror_sum[0] - mirror_sum[3];
-    dct8_in[5] = mirror_sum[1] - mirror_sum[2];
-    dct8_in[6] = (mirror_sum[0] + mirror_sum[3]) + (mirror_sum[1] + mirror_sum[2]);
-    dct8_in[7] = (mirror_sum[0] + mirror_sum[3]) - (mirror_sum[1] + mirror_sum[2]);
+    dct8_first[0] = mirror_diff[0];
+    dct8_first[1] = mirror_diff[3];
+    dct8_first[2] = mirror_diff[1];
+    dct8_first[3] = mirror_diff[2];
+    dct8_first[4] = mirror_sum[0];
+    dct8_first[5] = mirror_sum[1];
+    dct8_first[6] = mirror_sum[3];
+    dct8_first[7] = mirror_sum[2];
 
     for (int j = 0; j < 8; j++) begin
       case (kernel8_1[j / 2])
-        KERNEL_ADST: stage1[j] = adst8_in[j];
+        KERNEL_ADST: stage1[j] = adst8_first[j];
         KERNEL_ID:   stage1[j] = sum_t'(x_1[j]) <<< 1;
-        default:     stage1[j] = dct8_in[j];
+        default:     stage1[j] = dct8_first[j];
       endcase
     end
+
+    pair1[0] = add4(sum_t'(x_1[0]), sum_t'(x_1[7]), sum_t'(x_1[3]), sum_t'(x_1[4]));
+    pair1[1] = add4(sum_t'(x_1[1]), sum_t'(x_1[6]), sum_t'(x_1[2]), sum_t'(x_1[5]));
   end
 
   // 8-point control travels in one register per stage
@@ -368,7 +433,8 @@ module txs_fwd_txfm
   logic       valid8_2;
   control_t   control_2;
   logic [1:0] kernel8_2 [COPIES];
-  sum_t       slot_2 [8];
+  sum_t       first_2 [8];
+  sum_t       pair_2 [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -385,7 +451,67 @@ module txs_fwd_txfm
       kernel8_2[g] <= kernel8_1[g];
     end
     for (int j = 0; j < 8; j++) begin
-      slot_2[j] <= stage1[j];
+      first_2[j] <= stage1[j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      pair_2[j] <= pair1[j];
+    end
+  end
+
+  // ==========================================================================
+  // 8-point path, stage 2: input sums
+  // ==========================================================================
+
+  // Slot layout after this stage
+  //   ADST:     x0, -x7, x4 - x3, -x3 - x4, -x1, x6, x2 - x5, x2 + x5
+  //   DCT:      d0, d3, d1 + d2, d1 - d2, s0 - s3, s1 - s2, s0 + s1 + s2 + s3,
+  //             s0 - s1 - s2 + s3
+  //   identity: 2 x
+  sum_t stage2 [8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      stage2[j] = first_2[j];
+    end
+
+    if (kernel8_2[1] == KERNEL_ADST) begin
+      stage2[3] = -first_2[3];
+    end
+
+    if (kernel8_2[1] == KERNEL_DCT) begin
+      stage2[2] = first_2[2] + first_2[3];
+      stage2[3] = first_2[2] - first_2[3];
+    end
+    if (kernel8_2[2] == KERNEL_DCT) begin
+      stage2[4] = first_2[4] - first_2[6];
+      stage2[5] = first_2[5] - first_2[7];
+    end
+    if (kernel8_2[3] == KERNEL_DCT) begin
+      stage2[6] = pair_2[0] + pair_2[1];
+      stage2[7] = pair_2[0] - pair_2[1];
+    end
+  end
+
+  logic       valid8_3;
+  control_t   control_3;
+  logic [1:0] kernel8_3 [COPIES];
+  sum_t       slot_3 [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid8_3 <= 1'b0;
+    end else begin
+      valid8_3 <= valid8_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control_3 <= control_2;
+    for (int g = 0; g < COPIES; g++) begin
+      kernel8_3[g] <= kernel8_2[g];
+    end
+    for (int j = 0; j < 8; j++) begin
+      slot_3[j] <= stage2[j];
     end
   end
 
@@ -408,11 +534,6 @@ module txs_fwd_txfm
   } operands4_t;
 
   operands4_t pre4;
-  operands4_t operands4;
-  logic       tree_valid4;
-  tag_t       tree_tag4;
-  logic       four_point_next;
-  logic [1:0] kernel_next4;
 
   always_comb begin
     pre4.sum03 = sum_t'(x4_1[0]) + sum_t'(x4_1[3]);
@@ -428,75 +549,71 @@ module txs_fwd_txfm
     pre4.x3 = sum_t'(x4_1[3]);
   end
 
-  // With FWD_DEPTH4 = 4 the pre-adds have a stage of their own; with 3 they
-  // share one with the trees, which then runs about 180 ps past the cycle
-  // at the slow corner.
-  if (FWD_DEPTH4 == 3) begin : g_depth3
-    assign operands4 = pre4;
-    assign tree_valid4 = valid4_1;
-    assign tree_tag4 = tag_1;
-    assign four_point_next = issue_valid && !issue_tag.size8;
-    assign kernel_next4 = issue_kernel;
-  end else begin : g_depth4
-    operands4_t operands4_q;
-    logic       valid4_q;
-    tag_t       tag4_q;
+  // One copy of the operands per lane, which keeps only the fields it reads
+  logic       valid4_2;
+  tag_t       tag4_2;
+  operands4_t operands4_2 [4];
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        valid4_q <= 1'b0;
-      end else begin
-        valid4_q <= valid4_1;
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid4_2 <= 1'b0;
+    end else begin
+      valid4_2 <= valid4_1;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      operands4_q <= pre4;
-      tag4_q <= tag_1;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      operands4_2[k] <= pre4;
     end
-
-    assign operands4 = operands4_q;
-    assign tree_valid4 = valid4_q;
-    assign tree_tag4 = tag4_q;
-    assign four_point_next = valid4_1;
-    assign kernel_next4 = kernel8_1[0];
+    tag4_2 <= tag_1;
   end
 
   // ==========================================================================
-  // Lane trees: 4-point kernels and 8-point rotations by pi/4
+  // Lane trees: 4-point kernels, 8-point stages 3 and 4 (rotations by pi/4)
   // ==========================================================================
 
-  // Each lane has one adder tree, which forms that lane's output of a
-  // 4-point kernel. An 8-point vector reaches its second stage two cycles
-  // after its issue, and no 4-point vector issued in the idle cycle behind it
-  // can want the trees then, so it borrows them for its four products by
-  // cos128(32).
-  localparam logic [2:0] TREE_DCT4  = 3'd0;
-  localparam logic [2:0] TREE_ADST4 = 3'd1;
-  localparam logic [2:0] TREE_ID4   = 3'd2;
-  localparam logic [2:0] TREE_COS32 = 3'd3;
-  localparam logic [2:0] TREE_PASS  = 3'd4;
-  localparam int TREE_COPIES = 4;
+  // Each lane has one adder tree in two stages, which forms that lane's
+  // output of a 4-point kernel. A 4-point vector enters the tree two cycles
+  // after its issue and an 8-point vector three cycles after its issue, so
+  // the two meet only if a 4-point vector is issued in the idle cycle behind
+  // an 8-point one, which the schedule never does. The 8-point vector
+  // borrows the trees for its four products by cos128(32).
+  localparam int TREE_DCT4  = 0;
+  localparam int TREE_ADST4 = 1;
+  localparam int TREE_ID4   = 2;
+  localparam int TREE_COS32 = 3;
+  localparam int TREE_PASS  = 4;
+  localparam int TREE_MODES = 5;
+
+  // The mode is one-hot, with a copy per group of terms, because its decode
+  // and fanout came ahead of the first full-adder level.
+  localparam int TREE_COPIES = 8;
+
+  // Full-adder levels in the first tree stage, and the rows it leaves
+  localparam int TREE_SPLIT = 4;
+  localparam int TREE_ROWS  = 5;
 
   // Slot of lane k's product: 2, 3, 6, 7
   function automatic int tree_slot(input int k);
     return 4 * (k / 2) + 2 + k % 2;
   endfunction
 
-  logic [2:0] tree_mode [4][TREE_COPIES];
-  logic [2:0] next_tree_mode;
+  logic [TREE_MODES-1:0] tree_mode [4][TREE_COPIES];
+  logic [TREE_MODES-1:0] next_tree_mode;
 
   always_comb begin
-    if (four_point_next) begin
-      case (kernel_next4)
-        KERNEL_ADST: next_tree_mode = TREE_ADST4;
-        KERNEL_ID:   next_tree_mode = TREE_ID4;
-        default:     next_tree_mode = TREE_DCT4;
+    next_tree_mode = '0;
+    if (valid4_1) begin
+      case (kernel8_1[0])
+        KERNEL_ADST: next_tree_mode[TREE_ADST4] = 1'b1;
+        KERNEL_ID:   next_tree_mode[TREE_ID4] = 1'b1;
+        default:     next_tree_mode[TREE_DCT4] = 1'b1;
       endcase
-    end else if (kernel8_1[0] == KERNEL_ID) begin
-      next_tree_mode = TREE_PASS;
+    end else if (kernel8_2[0] == KERNEL_ID) begin
+      next_tree_mode[TREE_PASS] = 1'b1;
     end else begin
-      next_tree_mode = TREE_COS32;
+      next_tree_mode[TREE_COS32] = 1'b1;
     end
   end
 
@@ -514,138 +631,106 @@ module txs_fwd_txfm
   term_list_t cos32 [4];
   term_list_t pass [4];
   term_list_t terms4 [4];
-  split_t     lane4 [4];
+  term_list_t rows4 [4];
 
   always_comb begin
-    dct4[0] = rotation_terms(operands4.sum03, COS32, operands4.sum12, COS32, '0, 0, PAIR_BITS);
-    dct4[1] = rotation_terms(operands4.diff03, COS16, operands4.diff12, COS48, '0, 0, PAIR_BITS);
-    dct4[2] = rotation_terms(operands4.sum03, COS32, operands4.sum12, -COS32, '0, 0, PAIR_BITS);
-    dct4[3] = rotation_terms(operands4.diff03, COS48, operands4.diff12, -COS16, '0, 0, PAIR_BITS);
+    dct4[0] = rotation_terms(operands4_2[0].sum03, COS32, operands4_2[0].sum12, COS32, '0, 0, PAIR_BITS);
+    dct4[1] = rotation_terms(operands4_2[1].diff03, COS16, operands4_2[1].diff12, COS48, '0, 0, PAIR_BITS);
+    dct4[2] = rotation_terms(operands4_2[2].sum03, COS32, operands4_2[2].sum12, -COS32, '0, 0, PAIR_BITS);
+    dct4[3] = rotation_terms(operands4_2[3].diff03, COS48, operands4_2[3].diff12, -COS16, '0, 0, PAIR_BITS);
 
     // 3803 = 1321 + 2482 folds the fourth sinpi constant into the sums
-    adst4[0] = rotation_terms(operands4.sum03, SINPI1, operands4.sum13, SINPI2, operands4.x2, SINPI3,
-                              PAIR_BITS);
-    adst4[1] = rotation_terms(operands4.mix, SINPI3, '0, 0, '0, 0, MIX_BITS);
-    adst4[2] = rotation_terms(operands4.diff01, SINPI1, operands4.sum03, SINPI2, operands4.x2, -SINPI3,
-                              PAIR_BITS);
-    adst4[3] = rotation_terms(operands4.diff01, SINPI2, operands4.sum13, -SINPI1, operands4.x2, SINPI3,
-                              PAIR_BITS);
+    adst4[0] = rotation_terms(operands4_2[0].sum03, SINPI1, operands4_2[0].sum13, SINPI2,
+                              operands4_2[0].x2, SINPI3, PAIR_BITS);
+    adst4[1] = rotation_terms(operands4_2[1].mix, SINPI3, '0, 0, '0, 0, MIX_BITS);
+    adst4[2] = rotation_terms(operands4_2[2].diff01, SINPI1, operands4_2[2].sum03, SINPI2,
+                              operands4_2[2].x2, -SINPI3, PAIR_BITS);
+    adst4[3] = rotation_terms(operands4_2[3].diff01, SINPI2, operands4_2[3].sum13, -SINPI1,
+                              operands4_2[3].x2, SINPI3, PAIR_BITS);
 
-    identity4[0] = rotation_terms(operands4.x0, SQRT2, '0, 0, '0, 0, INPUT_BITS);
-    identity4[1] = rotation_terms(operands4.x1, SQRT2, '0, 0, '0, 0, INPUT_BITS);
-    identity4[2] = rotation_terms(operands4.x2, SQRT2, '0, 0, '0, 0, INPUT_BITS);
-    identity4[3] = rotation_terms(operands4.x3, SQRT2, '0, 0, '0, 0, INPUT_BITS);
+    identity4[0] = rotation_terms(operands4_2[0].x0, SQRT2, '0, 0, '0, 0, INPUT_BITS);
+    identity4[1] = rotation_terms(operands4_2[1].x1, SQRT2, '0, 0, '0, 0, INPUT_BITS);
+    identity4[2] = rotation_terms(operands4_2[2].x2, SQRT2, '0, 0, '0, 0, INPUT_BITS);
+    identity4[3] = rotation_terms(operands4_2[3].x3, SQRT2, '0, 0, '0, 0, INPUT_BITS);
 
     // An identity 8-point slot goes through its tree times 4096
     for (int k = 0; k < 4; k++) begin
-      cos32[k] = rotation_terms(slot_2[tree_slot(k)], COS32, '0, 0, '0, 0, SUM_BITS);
-      pass[k] = rotation_terms(slot_2[tree_slot(k)], 1 << FRACTION, '0, 0, '0, 0, SUM_BITS);
+      cos32[k] = rotation_terms(slot_3[tree_slot(k)], COS32, '0, 0, '0, 0, SUM_BITS);
+      pass[k] = rotation_terms(slot_3[tree_slot(k)], 1 << FRACTION, '0, 0, '0, 0, SUM_BITS);
     end
 
     for (int k = 0; k < 4; k++) begin
       for (int t = 0; t < TERMS; t++) begin
-        case (tree_mode[k][t % TREE_COPIES])
-          TREE_ADST4: terms4[k][t] = adst4[k][t];
-          TREE_ID4:   terms4[k][t] = identity4[k][t];
-          TREE_COS32: terms4[k][t] = cos32[k][t];
-          TREE_PASS:  terms4[k][t] = pass[k][t];
-          default:    terms4[k][t] = dct4[k][t];
-        endcase
+        terms4[k][t] = ({ACC_BITS{tree_mode[k][t % TREE_COPIES][TREE_DCT4]}} & dct4[k][t])
+                       | ({ACC_BITS{tree_mode[k][t % TREE_COPIES][TREE_ADST4]}} & adst4[k][t])
+                       | ({ACC_BITS{tree_mode[k][t % TREE_COPIES][TREE_ID4]}} & identity4[k][t])
+                       | ({ACC_BITS{tree_mode[k][t % TREE_COPIES][TREE_COS32]}} & cos32[k][t])
+                       | ({ACC_BITS{tree_mode[k][t % TREE_COPIES][TREE_PASS]}} & pass[k][t]);
       end
-      lane4[k] = round_split(terms4[k]);
+      rows4[k] = reduce(terms4[k], 0, TREE_SPLIT);
     end
   end
 
-  logic   valid4_2;
-  tag_t   tag4_2;
-  split_t lane4_2 [4];
+  // First tree stage
+  logic  valid4_3;
+  tag_t  tag4_3;
+  acc_t  tree_rows [4][TREE_ROWS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid4_2 <= 1'b0;
+      valid4_3 <= 1'b0;
     end else begin
-      valid4_2 <= tree_valid4;
+      valid4_3 <= valid4_2;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag4_2 <= tree_tag4;
+    tag4_3 <= tag4_2;
     for (int k = 0; k < 4; k++) begin
-      lane4_2[k] <= lane4[k];
+      for (int r = 0; r < TREE_ROWS; r++) begin
+        tree_rows[k][r] <= rows4[k][r];
+      end
     end
   end
 
-  logic       valid8_3;
-  control_t   control_3;
-  logic [1:0] kernel8_3 [COPIES];
-  value_t     pass_3 [4];
+  // Second tree stage
+  term_list_t rest4 [4];
+  split_t     lane4 [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rest4[k] = '0;
+      for (int r = 0; r < TREE_ROWS; r++) begin
+        rest4[k][r] = tree_rows[k][r];
+      end
+      lane4[k] = round_split(rest4[k], TREE_SPLIT);
+    end
+  end
+
+  logic   valid4_4;
+  tag_t   tag4_4;
+  split_t tree_lane [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid8_3 <= 1'b0;
+      valid4_4 <= 1'b0;
     end else begin
-      valid8_3 <= valid8_2;
+      valid4_4 <= valid4_3;
     end
   end
 
   always_ff @(posedge clk) begin
-    control_3 <= control_2;
-    for (int g = 0; g < COPIES; g++) begin
-      kernel8_3[g] <= kernel8_2[g];
-    end
-    pass_3[0] <= value_t'(slot_2[0]);
-    pass_3[1] <= value_t'(slot_2[1]);
-    pass_3[2] <= value_t'(slot_2[4]);
-    pass_3[3] <= value_t'(slot_2[5]);
-  end
-
-  // ==========================================================================
-  // 8-point path, stage 3: butterflies
-  // ==========================================================================
-
-  value_t slot_3 [8];
-
-  always_comb begin
-    slot_3[0] = pass_3[0];
-    slot_3[1] = pass_3[1];
-    slot_3[4] = pass_3[2];
-    slot_3[5] = pass_3[3];
+    tag4_4 <= tag4_3;
     for (int k = 0; k < 4; k++) begin
-      slot_3[tree_slot(k)] = resolve(lane4_2[k]);
+      tree_lane[k] <= lane4[k];
     end
   end
 
-  // ADST: a0..a7. DCT: f7, f4, f6, f5 of the odd half, s0 - s3, s1 - s2, then the
-  // even outputs E0 and E2.
-  value_t stage3 [8];
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      stage3[j] = slot_3[j];
-    end
-
-    if (kernel8_3[0] != KERNEL_ID) begin
-      stage3[0] = slot_3[0] + slot_3[2];
-      stage3[2] = slot_3[0] - slot_3[2];
-    end
-    if (kernel8_3[1] != KERNEL_ID) begin
-      stage3[1] = slot_3[1] + slot_3[3];
-      stage3[3] = slot_3[1] - slot_3[3];
-    end
-    if (kernel8_3[2] == KERNEL_ADST) begin
-      stage3[4] = slot_3[4] + slot_3[6];
-      stage3[6] = slot_3[4] - slot_3[6];
-    end
-    if (kernel8_3[3] == KERNEL_ADST) begin
-      stage3[5] = slot_3[5] + slot_3[7];
-      stage3[7] = slot_3[5] - slot_3[7];
-    end
-  end
-
+  // 8-point values beside the trees
   logic       valid8_4;
   control_t   control_4;
   logic [1:0] kernel8_4 [COPIES];
-  value_t     slot_4 [8];
+  value_t     pass_4 [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -660,42 +745,16 @@ module txs_fwd_txfm
     for (int g = 0; g < COPIES; g++) begin
       kernel8_4[g] <= kernel8_3[g];
     end
-    for (int j = 0; j < 8; j++) begin
-      slot_4[j] <= stage3[j];
-    end
-  end
-
-  // ==========================================================================
-  // 8-point path, stage 4: rotations by pi/8, carry-save half
-  // ==========================================================================
-
-  // Slots 4 and 5 rotate for both kernels (the DCT pair s0 - s3, s1 - s2 has
-  // the same constants as the ADST pair a4, a5); slots 7 and 6 only for ADST.
-  split_t stage4 [4];
-
-  always_comb begin
-    if (kernel8_4[0] == KERNEL_ID) begin
-      stage4[0] = plain(slot_4[4]);
-      stage4[1] = plain(slot_4[5]);
-    end else begin
-      stage4[0] = rotate(sum_t'(slot_4[4]), COS16, sum_t'(slot_4[5]), COS48, VALUE_BITS);
-      stage4[1] = rotate(sum_t'(slot_4[4]), COS48, sum_t'(slot_4[5]), -COS16, VALUE_BITS);
-    end
-
-    if (kernel8_4[1] == KERNEL_ADST) begin
-      stage4[2] = rotate(sum_t'(slot_4[7]), COS16, sum_t'(slot_4[6]), -COS48, VALUE_BITS);
-      stage4[3] = rotate(sum_t'(slot_4[7]), COS48, sum_t'(slot_4[6]), COS16, VALUE_BITS);
-    end else begin
-      stage4[2] = plain(slot_4[6]);
-      stage4[3] = plain(slot_4[7]);
-    end
+    pass_4[0] <= value_t'(slot_3[0]);
+    pass_4[1] <= value_t'(slot_3[1]);
+    pass_4[2] <= value_t'(slot_3[4]);
+    pass_4[3] <= value_t'(slot_3[5]);
   end
 
   logic       valid8_5;
   control_t   control_5;
   logic [1:0] kernel8_5 [COPIES];
-  value_t     slot_5 [4];
-  split_t     split_5 [4];
+  value_t     pass_5 [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -711,43 +770,49 @@ module txs_fwd_txfm
       kernel8_5[g] <= kernel8_4[g];
     end
     for (int j = 0; j < 4; j++) begin
-      slot_5[j] <= slot_4[j];
-    end
-    for (int j = 0; j < 4; j++) begin
-      split_5[j] <= stage4[j];
+      pass_5[j] <= pass_4[j];
     end
   end
 
   // ==========================================================================
-  // 8-point path, stage 5: rounding and butterflies
+  // 8-point path, stage 5: butterflies
   // ==========================================================================
 
-  // ADST: c0..c7. DCT and identity pass: DCT holds f7, f4, f6, f5, E1, E3, E0, E2.
-  value_t rotated_5 [4];
+  // ADST: a0..a7. DCT: f7, f4, f6, f5 of the odd half, s0 - s3, s1 - s2, then the
+  // even outputs E0 and E2. Lane k of the trees holds slot tree_slot(k) in
+  // carry-save form, and each butterfly adds it in one full-adder row.
   value_t stage5 [8];
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      rotated_5[j] = resolve(split_5[j]);
+    stage5[0] = pass_5[0];
+    stage5[1] = pass_5[1];
+    stage5[4] = pass_5[2];
+    stage5[5] = pass_5[3];
+    for (int k = 0; k < 4; k++) begin
+      stage5[tree_slot(k)] = resolve(tree_lane[k]);
     end
 
-    for (int j = 0; j < 4; j++) begin
-      if (kernel8_5[j] == KERNEL_ADST) begin
-        stage5[j] = slot_5[j] + rotated_5[j];
-        stage5[j + 4] = slot_5[j] - rotated_5[j];
-      end else begin
-        stage5[j] = slot_5[j];
-        stage5[j + 4] = rotated_5[j];
-      end
+    if (kernel8_5[0] != KERNEL_ID) begin
+      stage5[0] = add_split(pass_5[0], tree_lane[0]);
+      stage5[2] = subtract_split(pass_5[0], tree_lane[0]);
+    end
+    if (kernel8_5[1] != KERNEL_ID) begin
+      stage5[1] = add_split(pass_5[1], tree_lane[1]);
+      stage5[3] = subtract_split(pass_5[1], tree_lane[1]);
+    end
+    if (kernel8_5[2] == KERNEL_ADST) begin
+      stage5[4] = add_split(pass_5[2], tree_lane[2]);
+      stage5[6] = subtract_split(pass_5[2], tree_lane[2]);
+    end
+    if (kernel8_5[3] == KERNEL_ADST) begin
+      stage5[5] = add_split(pass_5[3], tree_lane[3]);
+      stage5[7] = subtract_split(pass_5[3], tree_lane[3]);
     end
   end
 
-  // Stage 6 reads these registers in two consecutive cycles, one per output
-  // part, so they are written only when a vector arrives.
   logic       valid8_6;
-  logic       stage6_clk;
   control_t   control_6;
-  logic [1:0] route_kernel_6 [4][4];
+  logic [1:0] kernel8_6 [COPIES];
   value_t     slot_6 [8];
 
   always_ff @(posedge clk) begin
@@ -758,19 +823,10 @@ module txs_fwd_txfm
     end
   end
 
-  txs_clock_gate u_stage6_gate (
-    .clk         (clk),
-    .enable      (valid8_5),
-    .test_enable (scan_en),
-    .gclk        (stage6_clk)
-  );
-
-  always_ff @(posedge stage6_clk) begin
+  always_ff @(posedge clk) begin
     control_6 <= control_5;
-    for (int k = 0; k < 4; k++) begin
-      for (int c = 0; c < 4; c++) begin
-        route_kernel_6[k][c] <= kernel8_5[k];
-      end
+    for (int g = 0; g < COPIES; g++) begin
+      kernel8_6[g] <= kernel8_5[g];
     end
     for (int j = 0; j < 8; j++) begin
       slot_6[j] <= stage5[j];
@@ -778,7 +834,112 @@ module txs_fwd_txfm
   end
 
   // ==========================================================================
-  // 8-point path, stage 6: output rotations, carry-save half
+  // 8-point path, stage 6: rotations by pi/8, carry-save half
+  // ==========================================================================
+
+  // Slots 4 and 5 rotate for both kernels (the DCT pair s0 - s3, s1 - s2 has
+  // the same constants as the ADST pair a4, a5); slots 7 and 6 only for ADST.
+  split_t stage6 [4];
+
+  always_comb begin
+    if (kernel8_6[0] == KERNEL_ID) begin
+      stage6[0] = plain(slot_6[4]);
+      stage6[1] = plain(slot_6[5]);
+    end else begin
+      stage6[0] = rotate(sum_t'(slot_6[4]), COS16, sum_t'(slot_6[5]), COS48, VALUE_BITS);
+      stage6[1] = rotate(sum_t'(slot_6[4]), COS48, sum_t'(slot_6[5]), -COS16, VALUE_BITS);
+    end
+
+    if (kernel8_6[1] == KERNEL_ADST) begin
+      stage6[2] = rotate(sum_t'(slot_6[7]), COS16, sum_t'(slot_6[6]), -COS48, VALUE_BITS);
+      stage6[3] = rotate(sum_t'(slot_6[7]), COS48, sum_t'(slot_6[6]), COS16, VALUE_BITS);
+    end else begin
+      stage6[2] = plain(slot_6[6]);
+      stage6[3] = plain(slot_6[7]);
+    end
+  end
+
+  logic       valid8_7;
+  control_t   control_7;
+  logic [1:0] kernel8_7 [COPIES];
+  value_t     slot_7 [4];
+  split_t     split_7 [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid8_7 <= 1'b0;
+    end else begin
+      valid8_7 <= valid8_6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control_7 <= control_6;
+    for (int g = 0; g < COPIES; g++) begin
+      kernel8_7[g] <= kernel8_6[g];
+    end
+    for (int j = 0; j < 4; j++) begin
+      slot_7[j] <= slot_6[j];
+    end
+    for (int j = 0; j < 4; j++) begin
+      split_7[j] <= stage6[j];
+    end
+  end
+
+  // ==========================================================================
+  // 8-point path, stage 7: rounding and butterflies
+  // ==========================================================================
+
+  // ADST: c0..c7. DCT and identity pass: DCT holds f7, f4, f6, f5, E1, E3, E0, E2.
+  value_t stage7 [8];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (kernel8_7[j] == KERNEL_ADST) begin
+        stage7[j] = add_split(slot_7[j], split_7[j]);
+        stage7[j + 4] = subtract_split(slot_7[j], split_7[j]);
+      end else begin
+        stage7[j] = slot_7[j];
+        stage7[j + 4] = resolve(split_7[j]);
+      end
+    end
+  end
+
+  // Stage 8 reads these registers in two consecutive cycles, one per output
+  // part, so they are written only when a vector arrives.
+  logic       valid8_8;
+  logic       stage8_clk;
+  control_t   control_8;
+  logic [1:0] route_kernel_8 [4];
+  value_t     slot_8 [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid8_8 <= 1'b0;
+    end else begin
+      valid8_8 <= valid8_7;
+    end
+  end
+
+  txs_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (valid8_7),
+    .test_enable (scan_en),
+    .gclk        (stage8_clk)
+  );
+
+  always_ff @(posedge stage8_clk) begin
+    control_8 <= control_7;
+    for (int k = 0; k < 4; k++) begin
+      route_kernel_8[k] <= kernel8_7[k];
+    end
+    for (int j = 0; j < 8; j++) begin
+      slot_8[j] <= stage7[j];
+    end
+  end
+
+  // ==========================================================================
+  // 8-point path, stage 8: output rotations, first full-adder levels
   // ==========================================================================
 
   // Each unit turns one pair into one output a cycle:
@@ -797,27 +958,41 @@ module txs_fwd_txfm
   // Part 0 takes the second form from units 0, 1 and 5, part 1 from units 2, 3 and 4
   localparam logic [UNITS-1:0] SECOND_IN_PART0 = 6'b100011;
 
-  logic   part_6 [UNITS][4];
-  split_t unit_6 [UNITS];
-  logic [3:0] second_6 [UNITS];
+  // Full-adder levels in stage 8, which leave three rows
+  localparam int UNIT_SPLIT = 6;
+  localparam int UNIT_ROWS  = 3;
 
-  // Each half of each operand mux has its own copy of the part select
-  function automatic split_t half_rotation(input value_t a, input value_t b, input logic [3:0] second,
-                                           input int sin_constant, input int cos_constant);
+  // Part selects, one copy per operand quarter of each unit and one per lane
+  localparam int PART_COPIES = 8;
+
+  logic       part_8 [UNITS][PART_COPIES];
+  logic [7:0] second_8 [UNITS];
+  logic       plain_part_8 [4];
+  acc_t       unit_rows_8 [UNITS][UNIT_ROWS];
+
+  // Each quarter of each operand mux has its own copy of the part select
+  function automatic term_list_t half_rotation(input value_t a, input value_t b, input logic [7:0] second,
+                                               input int sin_constant, input int cos_constant);
     term_list_t terms;
     sum_t       sin_operand;
     sum_t       cos_operand;
+    sum_t       a_wide;
+    sum_t       b_wide;
+    sum_t       b_inverted;
     int         offset;
-    sin_operand[7:0] = second[0] ? 8'(~sum_t'(b)) : 8'(sum_t'(a));
-    sin_operand[SUM_BITS-1:8] = second[1] ? 8'(~sum_t'(b) >>> 8) : 8'(sum_t'(a) >>> 8);
-    cos_operand[7:0] = second[2] ? 8'(sum_t'(a)) : 8'(sum_t'(b));
-    cos_operand[SUM_BITS-1:8] = second[3] ? 8'(sum_t'(a) >>> 8) : 8'(sum_t'(b) >>> 8);
+    a_wide = sum_t'(a);
+    b_wide = sum_t'(b);
+    b_inverted = ~b_wide;
+    for (int q = 0; q < 4; q++) begin
+      sin_operand[4 * q +: 4] = second[q] ? b_inverted[4 * q +: 4] : a_wide[4 * q +: 4];
+      cos_operand[4 * q +: 4] = second[4 + q] ? a_wide[4 * q +: 4] : b_wide[4 * q +: 4];
+    end
     offset = ROUNDING + product_offset(VALUE_BITS, sin_constant) + product_offset(VALUE_BITS, cos_constant);
     terms = '0;
     terms = product(terms, 0, sin_operand, VALUE_BITS, sin_constant);
     terms = product(terms, DIGITS, cos_operand, VALUE_BITS, cos_constant);
     terms[TERMS-1] = second[0] ? ACC_BITS'(offset + sin_constant) : ACC_BITS'(offset);
-    return round_split(terms);
+    return reduce(terms, 0, UNIT_SPLIT);
   endfunction
 
   // Unit u rotates slots 2 (u mod 4) and 2 (u mod 4) + 1
@@ -827,11 +1002,107 @@ module txs_fwd_txfm
     localparam int COS = u == UNIT_ADST60 ? COS60 : u == UNIT_ADST44 ? COS44 : u == UNIT_ADST28 ? COS28
                        : u == UNIT_ADST12 ? COS12 : u == UNIT_DCT56 ? COS56 : COS24;
 
-    for (genvar c = 0; c < 4; c++) begin : g_copy
-      assign second_6[u][c] = part_6[u][c] ^ SECOND_IN_PART0[u];
+    term_list_t unit_rows;
+
+    for (genvar c = 0; c < PART_COPIES; c++) begin : g_copy
+      assign second_8[u][c] = part_8[u][c] ^ SECOND_IN_PART0[u];
     end
 
-    assign unit_6[u] = half_rotation(slot_6[2 * (u % 4)], slot_6[2 * (u % 4) + 1], second_6[u], SIN, COS);
+    assign unit_rows = half_rotation(slot_8[2 * (u % 4)], slot_8[2 * (u % 4) + 1], second_8[u], SIN, COS);
+    for (genvar r = 0; r < UNIT_ROWS; r++) begin : g_row
+      assign unit_rows_8[u][r] = unit_rows[r];
+    end
+  end
+
+  // Values that leave without a rotation
+  //   DCT lane 0: E0, E2; lane 2: E1, E3
+  //   identity lane k: slots k, k + 4
+  value_t plain_8 [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (route_kernel_8[k] == KERNEL_ID) begin
+        plain_8[k] = plain_part_8[k] ? slot_8[k + 4] : slot_8[k];
+      end else if (k == 0) begin
+        plain_8[k] = plain_part_8[k] ? slot_8[7] : slot_8[6];
+      end else begin
+        plain_8[k] = plain_part_8[k] ? slot_8[5] : slot_8[4];
+      end
+    end
+  end
+
+  // Part of the vector in stage 8
+  logic second_part_8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_part_8 <= 1'b0;
+    end else begin
+      second_part_8 <= valid8_8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < UNITS; u++) begin
+      for (int c = 0; c < PART_COPIES; c++) begin
+        part_8[u][c] <= valid8_8;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      plain_part_8[k] <= valid8_8;
+    end
+  end
+
+  logic       valid8_9;
+  control_t   control_9;
+  logic       part_9;
+  logic       lane_part_9 [4][4];
+  logic [1:0] route_kernel_9 [4][4];
+  acc_t       unit_rows_9 [UNITS][UNIT_ROWS];
+  value_t     plain_9 [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid8_9 <= 1'b0;
+    end else begin
+      valid8_9 <= valid8_8 || second_part_8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control_9 <= control_8;
+    part_9 <= second_part_8;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        lane_part_9[k][c] <= second_part_8;
+        route_kernel_9[k][c] <= route_kernel_8[k];
+      end
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      for (int r = 0; r < UNIT_ROWS; r++) begin
+        unit_rows_9[u][r] <= unit_rows_8[u][r];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      plain_9[k] <= plain_8[k];
+    end
+  end
+
+  // ==========================================================================
+  // 8-point path, stage 9: output rotations, last level, rounding and routing
+  // ==========================================================================
+
+  term_list_t rest_9 [UNITS];
+  split_t     unit_9 [UNITS];
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      rest_9[u] = '0;
+      for (int r = 0; r < UNIT_ROWS; r++) begin
+        rest_9[u][r] = unit_rows_9[u][r];
+      end
+      unit_9[u] = round_split(rest_9[u], UNIT_SPLIT);
+    end
   end
 
   // Lane routing by kernel and part
@@ -840,7 +1111,7 @@ module txs_fwd_txfm
   //   DCT  part 0: E0 out1 E1 out3, part 1: E2 out5 E3 out7
   //   identity part p: slots 4p .. 4p + 3
   function automatic split_t route(input logic [1:0] kernel, input logic part, input int k,
-                                   input split_t [UNITS-1:0] unit, input value_t [7:0] slot);
+                                   input split_t [UNITS-1:0] unit, input value_t plain_value);
     case (kernel)
       KERNEL_ADST: begin
         case (k)
@@ -852,14 +1123,13 @@ module txs_fwd_txfm
       end
       KERNEL_DCT: begin
         case (k)
-          0:       return plain(part ? slot[7] : slot[6]);
           1:       return part ? unit[UNIT_DCT24] : unit[UNIT_DCT56];
-          2:       return plain(part ? slot[5] : slot[4]);
-          default: return part ? unit[UNIT_DCT56] : unit[UNIT_DCT24];
+          3:       return part ? unit[UNIT_DCT56] : unit[UNIT_DCT24];
+          default: return plain(plain_value);
         endcase
       end
       default: begin
-        return plain(part ? slot[k + 4] : slot[k]);
+        return plain(plain_value);
       end
     endcase
   endfunction
@@ -867,9 +1137,6 @@ module txs_fwd_txfm
   // Each half of the sum and of the carry is routed by its own select copy
   localparam int HALF = VALUE_BITS / 2;
 
-  logic   lane_part_6 [4][4];
-  logic   second_part_6;
-  logic   valid8_7;
   split_t lane8 [4];
   split_t                routed;
   split_t                joined;
@@ -877,18 +1144,14 @@ module txs_fwd_txfm
   logic [VALUE_BITS-1:0] routed_carry [4];
   logic                  routed_low [4];
   split_t [UNITS-1:0] unit_view;
-  value_t [7:0]       slot_view;
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
-      unit_view[u] = unit_6[u];
-    end
-    for (int j = 0; j < 8; j++) begin
-      slot_view[j] = slot_6[j];
+      unit_view[u] = unit_9[u];
     end
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 4; c++) begin
-        routed = route(route_kernel_6[k][c], lane_part_6[k][c], k, unit_view, slot_view);
+        routed = route(route_kernel_9[k][c], lane_part_9[k][c], k, unit_view, plain_9[k]);
         routed_sum[c] = routed.sum;
         routed_carry[c] = routed.carry;
         routed_low[c] = routed.low;
@@ -896,41 +1159,28 @@ module txs_fwd_txfm
       joined.sum = {routed_sum[1][VALUE_BITS-1:HALF], routed_sum[0][HALF-1:0]};
       joined.carry = {routed_carry[3][VALUE_BITS-1:HALF], routed_carry[2][HALF-1:0]};
       joined.low = routed_low[2];
-      lane8[k] = joined;
+      lane8[k] = increment_split(joined, control_9.halve);
     end
   end
 
-  // Part of the vector in stage 6, four copies per unit and per lane
+  logic     valid8_10;
+  tag_t     tag_10;
+  logic     part_10;
+  split_t   lane8_10 [4];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      second_part_6 <= 1'b0;
-      valid8_7 <= 1'b0;
+      valid8_10 <= 1'b0;
     end else begin
-      second_part_6 <= valid8_6;
-      valid8_7 <= valid8_6 || second_part_6;
+      valid8_10 <= valid8_9;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      for (int u = 0; u < UNITS; u++) begin
-        part_6[u][c] <= valid8_6;
-      end
-      for (int k = 0; k < 4; k++) begin
-        lane_part_6[k][c] <= valid8_6;
-      end
-    end
-  end
-
-  tag_t     tag_7;
-  logic     part_7;
-  split_t   lane8_7 [4];
-
-  always_ff @(posedge clk) begin
-    tag_7 <= control_6.tag;
-    part_7 <= second_part_6;
+    tag_10 <= control_9.tag;
+    part_10 <= part_9;
     for (int k = 0; k < 4; k++) begin
-      lane8_7[k] <= lane8[k];
+      lane8_10[k] <= lane8[k];
     end
   end
 
@@ -938,44 +1188,39 @@ module txs_fwd_txfm
   // Output: rounding, Round2(., 1) of 8x8 column outputs
   // ==========================================================================
 
-  // Lane selects, one copy per lane; a 4-point result never has Round2(., 1)
-  logic   use4 [4][2];
+  // Lane selects, one copy per lane. The +1 of Round2(., 1) joined the
+  // 8-point lane in stage 9, and only the shift is left here.
+  logic   use4 [4];
   logic   halve [4];
-  split_t four_lane;
-  split_t eight_lane;
-  split_t lane_out;
+  value_t four_value;
+  value_t eight_total;
+  value_t eight_value;
   value_t lane_value [4];
   tag_t   next_tag;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      use4[k][0] <= tree_valid4;
-      use4[k][1] <= tree_valid4;
-      halve[k] <= control_6.halve && !tree_valid4;
+      use4[k] <= valid4_3;
+      halve[k] <= control_9.halve;
     end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      four_lane = lane4_2[k];
-      eight_lane = lane8_7[k];
-      lane_out.sum = use4[k][0] ? four_lane.sum : eight_lane.sum;
-      lane_out.carry = use4[k][1] ? four_lane.carry : eight_lane.carry;
-      lane_out.low = use4[k][1] ? four_lane.low : eight_lane.low;
-      lane_value[k] = value_t'(lane_out.sum + lane_out.carry + VALUE_BITS'(lane_out.low) + VALUE_BITS'(halve[k]));
-      if (halve[k]) begin
-        lane_value[k] = lane_value[k] >>> 1;
-      end
+      four_value = resolve(tree_lane[k]);
+      eight_total = resolve(lane8_10[k]);
+      eight_value = halve[k] ? eight_total >>> 1 : eight_total;
+      lane_value[k] = use4[k] ? four_value : eight_value;
     end
 
-    if (valid4_2) begin
-      next_tag = tag4_2;
+    if (valid4_4) begin
+      next_tag = tag4_4;
       next_tag.part = 2'd0;
-      next_tag.last = tag4_2.index == 3'd3;
+      next_tag.last = tag4_4.index == 3'd3;
     end else begin
-      next_tag = tag_7;
-      next_tag.part = {1'b0, part_7};
-      next_tag.last = tag_7.index == 3'd7 && part_7;
+      next_tag = tag_10;
+      next_tag.part = {1'b0, part_10};
+      next_tag.last = tag_10.index == 3'd7 && part_10;
     end
   end
 
@@ -985,7 +1230,7 @@ module txs_fwd_txfm
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid4_2 || valid8_7;
+      out_valid <= valid4_4 || valid8_10;
     end
   end
 
@@ -1009,12 +1254,12 @@ module txs_fwd_txfm
     $error("txs_fwd_txfm supports LANES = 4 only");
   end
 
-  if (FWD_DEPTH4 != 3 && FWD_DEPTH4 != 4) begin : g_depth4_check
-    $error("txs_fwd_txfm has a 4-point path of depth 3 or 4");
+  if (FWD_DEPTH4 != 5) begin : g_depth4_check
+    $error("txs_fwd_txfm has a 4-point path of depth 5");
   end
 
-  if (FWD_DEPTH8 != 8) begin : g_depth8_check
-    $error("txs_fwd_txfm has an 8-point path of depth 8");
+  if (FWD_DEPTH8 != 11) begin : g_depth8_check
+    $error("txs_fwd_txfm has an 8-point path of depth 11");
   end
 
   // Issue rules kept by the schedule
@@ -1026,7 +1271,7 @@ module txs_fwd_txfm
     if (reset_seen && !rst) begin
       assert (!(valid8_1 && issue_valid))
         else $error("8-point vector not followed by an idle issue cycle");
-      assert (!(valid4_2 && valid8_7))
+      assert (!(valid4_4 && valid8_10))
         else $error("4-point and 8-point results meet at the output");
     end
     reset_seen <= reset_seen | rst;

@@ -11,8 +11,8 @@ package txs_pkg;
 
   // Pipeline depths, read by model/schedule.py
   localparam int PRED_DEPTH  = 3;
-  localparam int FWD_DEPTH4  = 4;
-  localparam int FWD_DEPTH8  = 8;
+  localparam int FWD_DEPTH4  = 5;
+  localparam int FWD_DEPTH8  = 11;
   localparam int QUANT_DEPTH = 3;
   localparam int DEQ_DEPTH   = 2;
   localparam int INV_DEPTH4  = 4;
