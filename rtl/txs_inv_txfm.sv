@@ -34,9 +34,9 @@ module txs_inv_txfm
 );
 
   // The engine below has fixed stages: the 4-point kernels leave after stage
-  // 5 and the 8-point kernels after stage 10.
-  if (DEQ_DEPTH != 2 || INV_DEPTH4 != 6 || INV_DEPTH8 != 11) begin : g_depth_check
-    $error("txs_inv_txfm is built for DEQ_DEPTH = 2, INV_DEPTH4 = 6 and INV_DEPTH8 = 11");
+  // 4 and the 8-point kernels after stage 8.
+  if (DEQ_DEPTH != 2 || INV_DEPTH4 != 6 || INV_DEPTH8 != 9) begin : g_depth_check
+    $error("txs_inv_txfm is built for DEQ_DEPTH = 2, INV_DEPTH4 = 6 and INV_DEPTH8 = 9");
   end
 
   // Engine kernel, one-hot so that every select is one flop
@@ -72,7 +72,7 @@ module txs_inv_txfm
   localparam int SQRT2  = 5793;
   localparam int UNITY  = 4096;
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 8;
   localparam int GROUPS = 4;
 
   // Products are kept as two carry-save rows between stages, so a stage
@@ -332,7 +332,7 @@ module txs_inv_txfm
     end
     for (int g = 0; g < GROUPS; g++) begin
       for (int k = 0; k < 4; k++) begin
-        digits0[g][k] <= booth_digits(rotator_constant(issue_kind, 2'(g), 2'(k)));
+        digits0[g][k] <= kind_digits(issue_kind, 2'(g), 2'(k));
       end
     end
   end
@@ -365,17 +365,18 @@ module txs_inv_txfm
   end
 
   // ==========================================================================
-  // Stage 2: ADST4 merge and carry out of the rounded bits
+  // Stage 2, 4-point: ADST4 merge and carry out of the rounded bits
   // ==========================================================================
 
   // The 4-point ADST adds the sums of rotators g and g+2. Only the carry out
-  // of the 12 bits that Round2 drops is kept, beside the upper halves.
-  logic [17:0] upper_sum2   [8];
-  logic [17:0] upper_carry2 [8];
-  logic        lower_carry2 [8];
+  // of the 12 bits that Round2 drops is kept, beside the upper halves. The
+  // 4-point kernels use lanes 0 to 3 from here on.
+  logic [17:0] upper_sum2   [4];
+  logic [17:0] upper_carry2 [4];
+  logic        lower_carry2 [4];
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+    for (int g = 0; g < 2; g++) begin
       for (int k = 0; k < 2; k++) begin
         rows_t       rows;
         pair_t       total;
@@ -384,9 +385,9 @@ module txs_inv_txfm
         rows    = '{default: '0};
         rows[0] = rotation1[g][k].sum;
         rows[1] = rotation1[g][k].carry;
-        if (g < 2 && merge_select[g % 2][k]) begin
-          rows[2] = rotation1[(g + 2) % GROUPS][k].sum;
-          rows[3] = rotation1[(g + 2) % GROUPS][k].carry;
+        if (merge_select[g][k]) begin
+          rows[2] = rotation1[g + 2][k].sum;
+          rows[3] = rotation1[g + 2][k].carry;
         end
         total = reduce(rows, 4);
         lower = 13'(total.sum[11:0]) + 13'(total.carry[11:0]);
@@ -398,41 +399,35 @@ module txs_inv_txfm
   end
 
   // ==========================================================================
-  // Stage 3: carry propagation of the upper halves
+  // Stage 3, 4-point: carry propagation of the upper halves
   // ==========================================================================
 
-  // The Hadamard operands and their add or subtract are chosen here for
-  // stage 4, one select set per lane.
-  logic signed [17:0] lane3     [8];
-  logic               use_dct3  [8];
-  logic               use_adst3 [8];
+  logic signed [17:0] lane3    [4];
+  logic               use_dct3 [4];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
-      lane3[j]     <= upper_sum2[j] + upper_carry2[j] + 18'(lower_carry2[j]);
-      use_dct3[j]  <= stage_kind[2][j / 2].dct4 || stage_kind[2][j / 2].dct8;
-      use_adst3[j] <= stage_kind[2][j / 2].adst8;
+    for (int j = 0; j < 4; j++) begin
+      lane3[j]    <= upper_sum2[j] + upper_carry2[j] + 18'(lower_carry2[j]);
+      use_dct3[j] <= stage_kind[2][j / 2].dct4;
     end
   end
 
   // ==========================================================================
-  // Stage 4: first Hadamard sums
+  // Stage 4, 4-point: Hadamard sums
   // ==========================================================================
 
-  // Each lane adds or subtracts the partner its kernel names, or passes its
-  // own value for the ADST4 and identity kernels. The 4-point column Round2
-  // by 4 is formed beside the sum.
-  localparam int DCT_FIRST   [8] = '{0, 1, 1, 0, 4, 5, 5, 4};
-  localparam int DCT_SECOND  [8] = '{3, 2, 2, 3, 6, 7, 7, 6};
-  localparam int ADST_FIRST  [8] = '{0, 1, 2, 3, 0, 1, 3, 2};
-  localparam int ADST_SECOND [8] = '{4, 5, 6, 7, 4, 5, 7, 6};
+  // The DCT4 adds or subtracts the partner lane; the ADST4 and identity
+  // kernels pass their own value. The column Round2 by 4 is formed beside
+  // the sum.
+  localparam int DCT_FIRST  [4] = '{0, 1, 1, 0};
+  localparam int DCT_SECOND [4] = '{3, 2, 2, 3};
 
-  logic signed [18:0] sum4     [8];
-  logic signed [16:0] rounded4 [4];
+  logic signed [18:0] sum4        [4];
+  logic signed [16:0] rounded4    [4];
   logic               column_dct4 [2];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 4; j++) begin
       logic signed [18:0] first;
       logic signed [18:0] second;
       logic               subtract;
@@ -442,11 +437,7 @@ module txs_inv_txfm
       if (use_dct3[j]) begin
         first    = 19'(lane3[DCT_FIRST[j]]);
         second   = 19'(lane3[DCT_SECOND[j]]);
-        subtract = j == 2 || j == 3 || j == 6 || j == 7;
-      end else if (use_adst3[j]) begin
-        first    = 19'(lane3[ADST_FIRST[j]]);
-        second   = 19'(lane3[ADST_SECOND[j]]);
-        subtract = j >= 4;
+        subtract = j >= 2;
       end else begin
         first    = 19'(lane3[j]);
         second   = '0;
@@ -454,27 +445,11 @@ module txs_inv_txfm
       end
       operand   = second ^ {19{subtract}};
       increment = subtract ? 19'sd1 : 19'sd0;
-      sum4[j] <= first + operand + increment;
-      if (j < 4) begin
-        rounded4[j] <= 17'((first + operand + increment + 19'sd8) >>> 4);
-      end
+      sum4[j]     <= first + operand + increment;
+      rounded4[j] <= 17'((first + operand + increment + 19'sd8) >>> 4);
     end
     for (int g = 0; g < 2; g++) begin
       column_dct4[g] <= stage_kind[3][g].dct4 && !stage_row[3][g];
-    end
-  end
-
-  // ==========================================================================
-  // Stage 5: Hadamard clamps, 4-point results
-  // ==========================================================================
-
-  // Every Hadamard sum of the AV1 process is clamped to 16 bits (r = 16 in
-  // both passes at 8-bit depth).
-  logic signed [15:0] lane5 [8];
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
-      lane5[j] <= clamp16(sum4[j]);
     end
   end
 
@@ -498,56 +473,29 @@ module txs_inv_txfm
   end
 
   // ==========================================================================
-  // Stage 6: second rotations, partial products and 3:2 trees
+  // Stage 2, 8-point: carry propagation and Round2 by 12
   // ==========================================================================
 
-  // ADST8: B(4, 5, 48, 1) on T4, T5 in lanes 4, 5 and B(7, 6, 16, 1) on T7,
-  // T6 in lanes 6, 7. DCT8: B(6, 5, 32, 1) on T6, T5 in lanes 6, 7.
-  logic signed [15:0] lane6     [8];
-  pair_t              rotation6 [4];
-
-  always_ff @(posedge clk) begin
-    logic dct;
-
-    dct = stage_kind[5][3].dct8;
-    lane6 <= lane5;
-    rotation6[0] <= product_sum(lane5[4], 14'(C16), lane5[5], 14'(S16), WIDTH'(2048));
-    rotation6[1] <= product_sum(lane5[4], 14'(S16), lane5[5], -14'(C16), WIDTH'(2048));
-    rotation6[2] <= product_sum(lane5[6], dct ? 14'(C32) : 14'(S16), lane5[7], dct ? 14'(C32) : 14'(C16),
-                                WIDTH'(2048));
-    rotation6[3] <= product_sum(lane5[6], dct ? 14'(C32) : 14'(C16), lane5[7], dct ? -14'(C32) : -14'(S16),
-                                WIDTH'(2048));
-  end
-
-  // ==========================================================================
-  // Stage 7: carry propagation and Round2 by 12
-  // ==========================================================================
-
-  logic signed [16:0] lane7 [8];
+  // The 8-point kernels need no ADST4 merge, so they round the first
+  // rotations here with one adder per lane and skip the 4-point stages.
+  logic signed [17:0] rounded2 [8];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       logic signed [29:0] value;
 
-      value = rotation6[j % 4].sum + rotation6[j % 4].carry;
-      if (j >= 6 && (stage_kind[6][j / 2].adst8 || stage_kind[6][j / 2].dct8)) begin
-        lane7[j] <= 17'(value >>> 12);
-      end else if (j >= 4 && stage_kind[6][j / 2].adst8) begin
-        lane7[j] <= 17'(value >>> 12);
-      end else begin
-        lane7[j] <= 17'(lane6[j]);
-      end
+      value = rotation1[j / 2][j % 2].sum + rotation1[j / 2][j % 2].carry;
+      rounded2[j] <= 18'(value >>> 12);
     end
   end
 
   // ==========================================================================
-  // Stage 8: second ADST Hadamard sums, last DCT Hadamard sums
+  // Stage 3, 8-point: first Hadamard sums and clamps
   // ==========================================================================
 
-  // ADST8 lanes hold T0, T1, T2, T3, T4, T5, T7, T6 and leave in order T0 to
-  // T7. DCT8 lanes hold T0, T1, T2, T3, T4, T7, T6, T5 and leave as the
-  // outputs 0 to 7.
-  logic signed [15:0] lane8 [8];
+  // Every Hadamard sum of the AV1 process is clamped to 16 bits (r = 16 in
+  // both passes at 8-bit depth). The identity kernel passes its lanes.
+  logic signed [15:0] hadamard3 [8];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
@@ -555,75 +503,162 @@ module txs_inv_txfm
       logic signed [18:0] dct;
 
       case (j)
-        0:       adst = 19'(lane7[0]) + 19'(lane7[2]);
-        1:       adst = 19'(lane7[1]) + 19'(lane7[3]);
-        2:       adst = 19'(lane7[0]) - 19'(lane7[2]);
-        3:       adst = 19'(lane7[1]) - 19'(lane7[3]);
-        4:       adst = 19'(lane7[4]) + 19'(lane7[7]);
-        5:       adst = 19'(lane7[5]) + 19'(lane7[6]);
-        6:       adst = 19'(lane7[4]) - 19'(lane7[7]);
-        default: adst = 19'(lane7[5]) - 19'(lane7[6]);
+        0:       adst = 19'(rounded2[0]) + 19'(rounded2[4]);
+        1:       adst = 19'(rounded2[1]) + 19'(rounded2[5]);
+        2:       adst = 19'(rounded2[2]) + 19'(rounded2[6]);
+        3:       adst = 19'(rounded2[3]) + 19'(rounded2[7]);
+        4:       adst = 19'(rounded2[0]) - 19'(rounded2[4]);
+        5:       adst = 19'(rounded2[1]) - 19'(rounded2[5]);
+        6:       adst = 19'(rounded2[3]) - 19'(rounded2[7]);
+        default: adst = 19'(rounded2[2]) - 19'(rounded2[6]);
       endcase
       case (j)
-        0:       dct = 19'(lane7[0]) + 19'(lane7[5]);
-        1:       dct = 19'(lane7[1]) + 19'(lane7[6]);
-        2:       dct = 19'(lane7[2]) + 19'(lane7[7]);
-        3:       dct = 19'(lane7[3]) + 19'(lane7[4]);
-        4:       dct = 19'(lane7[3]) - 19'(lane7[4]);
-        5:       dct = 19'(lane7[2]) - 19'(lane7[7]);
-        6:       dct = 19'(lane7[1]) - 19'(lane7[6]);
-        default: dct = 19'(lane7[0]) - 19'(lane7[5]);
+        0:       dct = 19'(rounded2[0]) + 19'(rounded2[3]);
+        1:       dct = 19'(rounded2[1]) + 19'(rounded2[2]);
+        2:       dct = 19'(rounded2[1]) - 19'(rounded2[2]);
+        3:       dct = 19'(rounded2[0]) - 19'(rounded2[3]);
+        4:       dct = 19'(rounded2[4]) + 19'(rounded2[6]);
+        5:       dct = 19'(rounded2[5]) + 19'(rounded2[7]);
+        6:       dct = 19'(rounded2[5]) - 19'(rounded2[7]);
+        default: dct = 19'(rounded2[4]) - 19'(rounded2[6]);
       endcase
-      if (stage_kind[7][j / 2].adst8) begin
-        lane8[j] <= clamp16(adst);
-      end else if (stage_kind[7][j / 2].dct8) begin
-        lane8[j] <= clamp16(dct);
+      if (stage_kind[2][j / 2].adst8) begin
+        hadamard3[j] <= clamp16(adst);
+      end else if (stage_kind[2][j / 2].dct8) begin
+        hadamard3[j] <= clamp16(dct);
       end else begin
-        lane8[j] <= lane7[j][15:0];
+        hadamard3[j] <= clamp16(19'(rounded2[j]));
       end
     end
   end
 
   // ==========================================================================
-  // Stage 9: rotations by pi/4, ADST output order and negation
+  // Stage 4, 8-point: second rotations, partial products and 3:2 trees
+  // ==========================================================================
+
+  // ADST8: B(4, 5, 48, 1) on T4, T5 in lanes 4, 5 and B(7, 6, 16, 1) on T7,
+  // T6 in lanes 6, 7. DCT8: B(6, 5, 32, 1) on T6, T5 in lanes 6, 7.
+  logic signed [15:0] lane4     [8];
+  pair_t              rotation4 [4];
+
+  always_ff @(posedge clk) begin
+    logic dct;
+
+    dct = stage_kind[3][3].dct8;
+    lane4 <= hadamard3;
+    rotation4[0] <= product_sum(hadamard3[4], 14'(C16), hadamard3[5], 14'(S16), WIDTH'(2048));
+    rotation4[1] <= product_sum(hadamard3[4], 14'(S16), hadamard3[5], -14'(C16), WIDTH'(2048));
+    rotation4[2] <= product_sum(hadamard3[6], dct ? 14'(C32) : 14'(S16), hadamard3[7], dct ? 14'(C32) : 14'(C16),
+                                WIDTH'(2048));
+    rotation4[3] <= product_sum(hadamard3[6], dct ? 14'(C32) : 14'(C16), hadamard3[7], dct ? -14'(C32) : -14'(S16),
+                                WIDTH'(2048));
+  end
+
+  // ==========================================================================
+  // Stage 5, 8-point: carry propagation and Round2 by 12
+  // ==========================================================================
+
+  logic signed [16:0] lane5 [8];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      logic signed [29:0] value;
+
+      value = rotation4[j % 4].sum + rotation4[j % 4].carry;
+      if (j >= 6 && (stage_kind[4][j / 2].adst8 || stage_kind[4][j / 2].dct8)) begin
+        lane5[j] <= 17'(value >>> 12);
+      end else if (j >= 4 && stage_kind[4][j / 2].adst8) begin
+        lane5[j] <= 17'(value >>> 12);
+      end else begin
+        lane5[j] <= 17'(lane4[j]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 6, 8-point: second ADST Hadamard sums, last DCT Hadamard sums
+  // ==========================================================================
+
+  // ADST8 lanes hold T0, T1, T2, T3, T4, T5, T7, T6 and leave in order T0 to
+  // T7. DCT8 lanes hold T0, T1, T2, T3, T4, T7, T6, T5 and leave as the
+  // outputs 0 to 7.
+  logic signed [15:0] lane6 [8];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      logic signed [18:0] adst;
+      logic signed [18:0] dct;
+
+      case (j)
+        0:       adst = 19'(lane5[0]) + 19'(lane5[2]);
+        1:       adst = 19'(lane5[1]) + 19'(lane5[3]);
+        2:       adst = 19'(lane5[0]) - 19'(lane5[2]);
+        3:       adst = 19'(lane5[1]) - 19'(lane5[3]);
+        4:       adst = 19'(lane5[4]) + 19'(lane5[7]);
+        5:       adst = 19'(lane5[5]) + 19'(lane5[6]);
+        6:       adst = 19'(lane5[4]) - 19'(lane5[7]);
+        default: adst = 19'(lane5[5]) - 19'(lane5[6]);
+      endcase
+      case (j)
+        0:       dct = 19'(lane5[0]) + 19'(lane5[5]);
+        1:       dct = 19'(lane5[1]) + 19'(lane5[6]);
+        2:       dct = 19'(lane5[2]) + 19'(lane5[7]);
+        3:       dct = 19'(lane5[3]) + 19'(lane5[4]);
+        4:       dct = 19'(lane5[3]) - 19'(lane5[4]);
+        5:       dct = 19'(lane5[2]) - 19'(lane5[7]);
+        6:       dct = 19'(lane5[1]) - 19'(lane5[6]);
+        default: dct = 19'(lane5[0]) - 19'(lane5[5]);
+      endcase
+      if (stage_kind[5][j / 2].adst8) begin
+        lane6[j] <= clamp16(adst);
+      end else if (stage_kind[5][j / 2].dct8) begin
+        lane6[j] <= clamp16(dct);
+      end else begin
+        lane6[j] <= lane5[j][15:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 7, 8-point: rotations by pi/4, ADST output order and negation
   // ==========================================================================
 
   // ADST8 outputs 2 to 5 come from B(2, 3, 32, 1) and B(6, 7, 32, 1). Their
   // rows carry the Round2 offset of the rotation and of the final shift,
   // since Round2(Round2(x, 12), s) is Round2(x, 12 + s); a negated output
   // -Round2(x, 12) uses the offset 2047 on -x.
-  logic signed [17:0] lane9     [8];
-  pair_t              rotation9 [4];
+  logic signed [17:0] lane7     [8];
+  pair_t              rotation7 [4];
 
   always_ff @(posedge clk) begin
     row_t positive;
     row_t negative;
 
-    positive = stage_row[8][1] ? WIDTH'(2048 + 4096) : WIDTH'(2048 + 32768);
-    negative = stage_row[8][1] ? WIDTH'(2047 + 4096) : WIDTH'(2047 + 32768);
-    rotation9[0] <= product_sum(lane8[6], 14'(C32), lane8[7], 14'(C32), positive);
-    rotation9[1] <= product_sum(lane8[2], -14'(C32), lane8[3], -14'(C32), negative);
-    rotation9[2] <= product_sum(lane8[2], 14'(C32), lane8[3], -14'(C32), positive);
-    rotation9[3] <= product_sum(lane8[6], -14'(C32), lane8[7], 14'(C32), negative);
+    positive = stage_row[6][1] ? WIDTH'(2048 + 4096) : WIDTH'(2048 + 32768);
+    negative = stage_row[6][1] ? WIDTH'(2047 + 4096) : WIDTH'(2047 + 32768);
+    rotation7[0] <= product_sum(lane6[6], 14'(C32), lane6[7], 14'(C32), positive);
+    rotation7[1] <= product_sum(lane6[2], -14'(C32), lane6[3], -14'(C32), negative);
+    rotation7[2] <= product_sum(lane6[2], 14'(C32), lane6[3], -14'(C32), positive);
+    rotation7[3] <= product_sum(lane6[6], -14'(C32), lane6[7], 14'(C32), negative);
 
     for (int j = 0; j < 8; j++) begin
-      if (stage_kind[8][j / 2].adst8) begin
+      if (stage_kind[6][j / 2].adst8) begin
         case (j)
-          0:       lane9[j] <= 18'(lane8[0]);
-          1:       lane9[j] <= -18'(lane8[4]);
-          6:       lane9[j] <= 18'(lane8[5]);
-          default: lane9[j] <= -18'(lane8[1]);
+          0:       lane7[j] <= 18'(lane6[0]);
+          1:       lane7[j] <= -18'(lane6[4]);
+          6:       lane7[j] <= 18'(lane6[5]);
+          default: lane7[j] <= -18'(lane6[1]);
         endcase
-      end else if (stage_kind[8][j / 2].id8) begin
-        lane9[j] <= 18'(lane8[j]) <<< 1;
+      end else if (stage_kind[6][j / 2].id8) begin
+        lane7[j] <= 18'(lane6[j]) <<< 1;
       end else begin
-        lane9[j] <= 18'(lane8[j]);
+        lane7[j] <= 18'(lane6[j]);
       end
     end
   end
 
   // ==========================================================================
-  // Stage 10: row shift or column Round2
+  // Stage 8, 8-point: row shift or column Round2
   // ==========================================================================
 
   // Row outputs of every 8-point kernel already fit in 16 bits after Round2
@@ -636,13 +671,13 @@ module txs_inv_txfm
       logic signed [16:0] row_value;
       logic signed [16:0] column_value;
 
-      rotated      = rotation9[(j + 2) % 4].sum + rotation9[(j + 2) % 4].carry;
-      row_value    = 17'((lane9[j] + 18'sd1) >>> 1);
-      column_value = 17'((lane9[j] + 18'sd8) >>> 4);
-      if (j >= 2 && j < 6 && stage_kind[9][j / 2].adst8) begin
-        final8[j] = stage_row[9][j / 2] ? 17'(rotated >>> 13) : 17'(rotated >>> 16);
+      rotated      = rotation7[(j + 2) % 4].sum + rotation7[(j + 2) % 4].carry;
+      row_value    = 17'((lane7[j] + 18'sd1) >>> 1);
+      column_value = 17'((lane7[j] + 18'sd8) >>> 4);
+      if (j >= 2 && j < 6 && stage_kind[7][j / 2].adst8) begin
+        final8[j] = stage_row[7][j / 2] ? 17'(rotated >>> 13) : 17'(rotated >>> 16);
       end else begin
-        final8[j] = stage_row[9][j / 2] ? row_value : column_value;
+        final8[j] = stage_row[7][j / 2] ? row_value : column_value;
       end
     end
   end
@@ -659,11 +694,11 @@ module txs_inv_txfm
   logic [1:0]         pending_parts;
 
   assign done4 = stage_valid[4] && (stage_kind[4][0].dct4 || stage_kind[4][0].adst4 || stage_kind[4][0].id4);
-  assign done8 = stage_valid[9];
+  assign done8 = stage_valid[7];
 
   always_ff @(posedge clk) begin
     if (done8) begin
-      out_tag <= beat_tag(stage_tag[9], 2'd0);
+      out_tag <= beat_tag(stage_tag[7], 2'd0);
       for (int j = 0; j < 8; j++) begin
         if (j < LANES) begin
           out_data[j % LANES] <= final8[j];
@@ -811,6 +846,23 @@ module txs_inv_txfm
       booth_digits[i].negate = high;
       booth_digits[i].one    = middle != low;
       booth_digits[i].two    = middle == low && high != middle;
+    end
+  endfunction
+
+  // Digits of rotator g, constant k as an AND-OR over the one-hot kernel.
+  // A priority select over the kernels would lengthen the path from the
+  // column issue, which reaches every digit flop.
+  function automatic digits_t kind_digits(input kind_t kind, input logic [1:0] g, input logic [1:0] k);
+    for (int i = 0; i < DIGITS; i++) begin
+      kind_digits[i] = '0;
+    end
+    for (int b = 0; b < $bits(kind_t); b++) begin
+      digits_t digits;
+
+      digits = booth_digits(rotator_constant(kind_t'($bits(kind_t)'(1) << b), g, k));
+      for (int i = 0; i < DIGITS; i++) begin
+        kind_digits[i] = kind_digits[i] | (digits[i] & {3{kind[b]}});
+      end
     end
   endfunction
 

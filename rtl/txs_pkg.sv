@@ -16,7 +16,7 @@ package txs_pkg;
   localparam int QUANT_DEPTH = 4;
   localparam int DEQ_DEPTH   = 2;
   localparam int INV_DEPTH4  = 6;
-  localparam int INV_DEPTH8  = 11;
+  localparam int INV_DEPTH8  = 9;
   localparam int RATE_DEPTH  = 3;
   localparam int COST_DEPTH  = 12;
   localparam int DECIDE_DEPTH = 3;
