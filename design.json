@@ -68,7 +68,8 @@
       "+test=both_resets +seed=7 +verilator+rand+reset+2",
       "+test=frame +seed=8",
       "+test=extremes +seed=9",
-      "+test=pass_through +seed=10"
+      "+test=pass_through +seed=10",
+      "+test=counters +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

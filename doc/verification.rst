@@ -64,7 +64,10 @@ when a committed file differs.
 The stimulus file holds two streams of 128-bit operations, one for block-in
 (beats, gaps, ready patterns, core resets, ``test_mode``, named checks) and one
 for APB (writes, reads with their expected data, commits, resets timed within a
-transfer). The streams run side by side and wait for each other at marks. The
+transfer). The streams run side by side and wait for each other at marks. One
+block-in operation sends a single word many times over, as whole blocks of a
+header and eight rows, so that a long series of dropped blocks takes one
+stimulus word. The
 expectation file holds, for every block that the model processes, its result
 packet of nine beats and its eighteen cost-table words.
 
@@ -140,6 +143,10 @@ extremes        ``+test=extremes +seed=9``       flat 0 and 255 sources, checker
                                                  cost saturation)
 pass_through    ``+test=pass_through +seed=10``  pass-through with valid always high, always low,
                                                  toggling and at several densities
+counters        ``+test=counters +seed=11``      65,536 blocks dropped while the input waits for
+                                                 a restart point, all counters read after 65,535
+                                                 and after 65,536 of them, then a restart and
+                                                 four blocks with their packets and costs
 ==============  ===============================  ================================================  ==================================================
 
 The generator asserts what each run must contain: both depth decisions in the
@@ -190,6 +197,7 @@ test mode with scan_en low, blocks and a core reset            at least three pa
 blocks after a core reset with no traffic                      a header presented during a reset that began with
                                                                no packet outstanding was taken in the first cycle
                                                                of ``bi_ready``
+RESYNC_DROPS across the carry into bits 31:16                  at least 65,536 dropped blocks sent
 =============================================================  ====================================================
 
 5. Readings of the specification
@@ -232,5 +240,7 @@ simulation. The bench does not read the write-only COMMIT register, whose read o
 not specified. It does not check that ``ro_valid`` and ``ro_data`` hold while
 ``ro_ready`` is low, which the interface specification does not require. It
 reads no cost-table slot while a block rewrites it (the order is free there)
-and no slot that no block has written since the last core reset. The counters
-do not wrap in any run.
+and no slot that no block has written since the last core reset. RESYNC_DROPS
+crosses from 65,535 to 65,536 in the counters run. No counter wraps, and
+HDR_ABORTS, ORPHAN_ROWS and BLOCKS stay below 65,536, because every event
+costs at least one cycle of a simulation budget of 40 s for all runs.
