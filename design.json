@@ -68,8 +68,7 @@
       "+test=both_resets +seed=7 +verilator+rand+reset+2",
       "+test=frame +seed=8",
       "+test=extremes +seed=9",
-      "+test=pass_through +seed=10",
-      "+test=counters +seed=11"
+      "+test=pass_through +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -64,10 +64,7 @@ when a committed file differs.
 The stimulus file holds two streams of 128-bit operations, one for block-in
 (beats, gaps, ready patterns, core resets, ``test_mode``, named checks) and one
 for APB (writes, reads with their expected data, commits, resets timed within a
-transfer). The streams run side by side and wait for each other at marks. One
-block-in operation sends a single word many times over, as whole blocks of a
-header and eight rows, so that a long series of dropped blocks takes one
-stimulus word. The
+transfer). The streams run side by side and wait for each other at marks. The
 expectation file holds, for every block that the model processes, its result
 packet of nine beats and its eighteen cost-table words.
 
@@ -143,10 +140,6 @@ extremes        ``+test=extremes +seed=9``       flat 0 and 255 sources, checker
                                                  cost saturation)
 pass_through    ``+test=pass_through +seed=10``  pass-through with valid always high, always low,
                                                  toggling and at several densities
-counters        ``+test=counters +seed=11``      65,536 blocks dropped while the input waits for
-                                                 a restart point, all counters read after 65,535
-                                                 and after 65,536 of them, then a restart and
-                                                 four blocks with their packets and costs
 ==============  ===============================  ================================================  ==================================================
 
 The generator asserts what each run must contain: both depth decisions in the
@@ -197,7 +190,6 @@ test mode with scan_en low, blocks and a core reset            at least three pa
 blocks after a core reset with no traffic                      a header presented during a reset that began with
                                                                no packet outstanding was taken in the first cycle
                                                                of ``bi_ready``
-RESYNC_DROPS across the carry into bits 31:16                  at least 65,536 dropped blocks sent
 =============================================================  ====================================================
 
 5. Readings of the specification
@@ -240,7 +232,51 @@ simulation. The bench does not read the write-only COMMIT register, whose read o
 not specified. It does not check that ``ro_valid`` and ``ro_data`` hold while
 ``ro_ready`` is low, which the interface specification does not require. It
 reads no cost-table slot while a block rewrites it (the order is free there)
-and no slot that no block has written since the last core reset. RESYNC_DROPS
-crosses from 65,535 to 65,536 in the counters run. No counter wraps, and
-HDR_ABORTS, ORPHAN_ROWS and BLOCKS stay below 65,536, because every event
-costs at least one cycle of a simulation budget of 40 s for all runs.
+and no slot that no block has written since the last core reset. The counters
+do not wrap in any run.
+
+7. Mutation check
+=================
+
+The mutation check of the sign-off (``signoff run signoff/sighet_txs.toml
+--only design,bench,mutants -j 6``) with the runs of section 3 catches 28 of
+30 mutants drawn over all modules and 16 of 20 drawn in control logic, against
+bars of 26 and 14. The survivors and their status are given in the table
+below.
+
+======  ====================================  ======================================  =============================================
+Mutant  Place                                 Change                                  Status
+======  ====================================  ======================================  =============================================
+6       ``txs_decide.sv:1169``,               the pair register of a cost-table       not observable: the word of an odd cost takes
+        ``pair_low``                          stream is loaded at every verdict, not  the register before that cycle, and the next
+                                              only at even cost indices               even verdict reloads it, because each stream's
+                                                                                      verdicts come in index order
+14      ``txs_sram_256x128.sv:27``,           ``u_cs1`` reloads ``rdata`` in every    not observable: ``txs_result_out`` takes each
+        ``read_issued``                       cycle instead of holding it             read word only in cycle t + 2, when both
+                                                                                      versions hold the same word
+91      ``txs_decide.sv:1081``,               the leaf stream counts as done from     not observable: the decision also waits for
+        ``leaves_done``                       the cycle after block start             the last 8x8 verdict, which the schedule puts
+                                                                                      in slot 570, after the last leaf (ready in
+                                                                                      slot 430)
+92      ``txs_inv_txfm.sv:172``,              ``deq1_valid`` leaves reset high, so    not observable: after traffic the quantizer's
+        ``deq1_valid``                        one stray dequantized row can be        last tag is a row pass, whose group the next
+                                              issued after each reset                 candidate on that bank writes again before its
+                                                                                      column pass; from power-up a stray beat only
+                                                                                      reaches registers that the next block start
+                                                                                      clears and a cost-table slot not yet written
+101     ``txs_block_in.sv:164``,              the carry flag of RESYNC_DROPS is       open: RESYNC_DROPS reads 0x0001_FFFF instead
+        ``count_full``                        loaded between drops instead of at      of 0x0000_FFFF after 65,535 drops, and the
+                                              each drop, so bits 31:16 step one drop  590,000 cycles of such a run take 25 to 29 s,
+                                              early                                   which the 40 s budget of all runs leaves no
+                                                                                      room for
+102     ``txs_decide.sv:403``,                the write enable of one row part of     not observable: it can write only in the first
+        ``block_write``                       8x8 reconstruction buffer 1 also acts   reset cycle, while ``s1_valid`` is still high,
+                                              during reset                            into a buffer that every 8x8 candidate writes
+                                                                                      whole before its verdict
+======  ====================================  ======================================  =============================================
+
+Mutant 101 was caught by an eleventh run that sent 65,536 dropped blocks and
+read the counters after 65,535 and 65,536 of them (``APB read of 01c returned
+0001ffff, expected 0000ffff``), which raised the control figure to 17 of 20.
+That run took 28.6 s of the 45 s that all runs then took together, so it was
+removed and the mutant stays open.

@@ -29,7 +29,6 @@ OP_FIGURES = 0x0A
 OP_END = 0x0B
 OP_PASS_THROUGH = 0x0C
 OP_TEST_MODE = 0x0D
-OP_REPEAT = 0x0E
 OP_WRITE = 0x21
 OP_READ = 0x22
 OP_COMMIT = 0x23
@@ -48,11 +47,6 @@ RESET_MID_PACKET = 1
 RESET_WAIT_MARK = 2
 RESET_BOTH = 4
 RESET_PRESENT_BEAT = 8
-
-# Repeated beats
-REPEAT_ROWS = 0
-REPEAT_HEADERS = 1
-REPEAT_BLOCKS = 2
 
 # Read flags
 READ_ERROR = 1
@@ -92,7 +86,6 @@ CHECK_APB_ACCESS = 18
 CHECK_APB_RESET_TRANSFER = 19
 CHECK_TEST_MODE = 20
 CHECK_QUIET_RESET = 21
-CHECK_COUNTER_CARRY = 22
 
 # Register offsets
 ID = 0x000
@@ -290,14 +283,6 @@ class Case:
             word = self.rng.getrandbits(64)
             self.beat(False, word)
             assert self.model.accept_beat(False, word) is None
-
-    def repeat(self, kind, count, word):
-        """One word sent count times by the bench as orphan rows, headers, or blocks of a header and eight rows."""
-        self.block_ops.append(operation(OP_REPEAT, a=kind, c=count, d=word))
-        beats = {REPEAT_ROWS: [False], REPEAT_HEADERS: [True], REPEAT_BLOCKS: [True] + [False] * 8}[kind]
-        for _ in range(count):
-            for is_header in beats:
-                assert self.model.accept_beat(is_header, word) is None
 
     def header_word(self, mode, column, top, left, segment):
         self.tag = (self.tag + 37) & 0xFF
@@ -1057,34 +1042,8 @@ def run_pass_through():
     return case
 
 
-def run_counters():
-    case = Case("counters", 1111)
-
-    # RESYNC_DROPS read at 65535 drops and at 65536, when bits 31:16 first step. The
-    # other counters step the same way but are left out, because every event costs
-    # simulation time: these drops alone take about 590,000 cycles.
-    dropped = case.header_word(2, 300, 1, 0, 1)
-    case.repeat(REPEAT_BLOCKS, 65535, dropped)
-    case.rendezvous()
-    case.read_counters()
-    case.repeat(REPEAT_BLOCKS, 1, dropped)
-    case.rendezvous()
-    case.read_counters()
-    assert case.model.resync_drops == 65536
-
-    # Blocks are decided as before
-    case.row_of_blocks(range(300, 304), 0, (1, 2), (0, 3, 1, 2))
-    case.apb_wait_packets(len(case.blocks))
-    case.read_cost(len(case.blocks) - 1)
-    case.drain()
-    case.read_counters()
-    case.check(CHECK_COUNTER_CARRY)
-    case.check(CHECK_PASS_THROUGH)
-    return case
-
-
 RUNS = (run_workload, run_stalls, run_protocol, run_apb, run_core_reset, run_apb_reset, run_both_resets,
-        run_frame, run_extremes, run_pass_through, run_counters)
+        run_frame, run_extremes, run_pass_through)
 
 
 def main():

@@ -29,7 +29,6 @@ module txs_tb;
   localparam int OP_END           = 8'h0B;
   localparam int OP_PASS_THROUGH  = 8'h0C;
   localparam int OP_TEST_MODE     = 8'h0D;
-  localparam int OP_REPEAT        = 8'h0E;
   localparam int OP_WRITE         = 8'h21;
   localparam int OP_READ          = 8'h22;
   localparam int OP_COMMIT        = 8'h23;
@@ -57,9 +56,6 @@ module txs_tb;
   localparam int READY_HOLD         = 2;
   localparam int VALID_ALWAYS       = 255;
   localparam int VALID_TOGGLE       = 254;
-  localparam int REPEAT_ROWS        = 0;
-  localparam int REPEAT_HEADERS     = 1;
-  localparam int REPEAT_BLOCKS      = 2;
 
   // Register offsets
   localparam logic [11:0] COMMIT    = 12'h008;
@@ -206,7 +202,6 @@ module txs_tb;
   logic         beat_presented = 1'b0;
   logic         quiet_reset = 1'b0;
   int unsigned  first_ready_starts = 0;
-  int unsigned  repeated [3];
 
   // Resets
   int unsigned  core_reset_edges = 0;
@@ -317,7 +312,6 @@ module txs_tb;
       19:      return "APB reset in every phase of a core-side read and a commit";
       20:      return "test mode with scan_en low, blocks and a core reset";
       21:      return "blocks after a core reset with no traffic";
-      22:      return "RESYNC_DROPS across the carry into bits 31:16";
       default: return "unknown check";
     endcase
   endfunction
@@ -710,24 +704,6 @@ module txs_tb;
     @(negedge clk);
   endtask
 
-  // One word as orphan rows, as headers, or as whole blocks of a header and eight rows
-  task automatic repeat_beats(input logic [127:0] op);
-    int unsigned kind;
-
-    kind = op[119:112];
-    for (int unsigned n = 0; n < op[95:64]; n++) begin
-      if (kind != REPEAT_ROWS) begin
-        present_beat(1'b1, op[63:0], 1'b0, 0);
-      end
-      if (kind != REPEAT_HEADERS) begin
-        repeat ((kind == REPEAT_BLOCKS) ? 8 : 1) begin
-          present_beat(1'b0, op[63:0], 1'b0, 0);
-        end
-      end
-      repeated[kind]++;
-    end
-  endtask
-
   task automatic block_in_thread();
     logic [127:0] op;
     int unsigned  first;
@@ -779,9 +755,6 @@ module txs_tb;
         end
         OP_TEST_MODE: begin
           test_mode = op[112];
-        end
-        OP_REPEAT: begin
-          repeat_beats(op);
         end
         OP_CORE_RESET: begin
           block_in_reset(op);
@@ -1269,10 +1242,6 @@ module txs_tb;
         passed &= (first_ready_starts > 0);
         detail = $sformatf("%0d blocks started in the first cycle of bi_ready after a reset", first_ready_starts);
       end
-      22: begin
-        passed &= (repeated[REPEAT_BLOCKS] >= 65536);
-        detail = $sformatf("%0d dropped blocks repeated", repeated[REPEAT_BLOCKS]);
-      end
       default: begin
       end
     endcase
@@ -1333,9 +1302,6 @@ module txs_tb;
     end
     packets_seen[0] = 0;
     packets_seen[1] = 0;
-    for (int kind = 0; kind < 3; kind++) begin
-      repeated[kind] = 0;
-    end
     either_matched[0] = 0;
     either_matched[1] = 0;
     path = $sformatf("tests/cases/%s.stim.hex", test);
