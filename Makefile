@@ -220,6 +220,23 @@ ci-flow: ci-checks check-floorplan
 FORCE:
 
 # ----------------------------------------------------------------------------
+# Sign-off: the level rebuilt to GDS and its views, the command's whole run,
+# then the project's own checks. Every part runs; the target fails if any did.
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff own-checks
+
+OWN_CHECKS := check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

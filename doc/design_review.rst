@@ -161,3 +161,15 @@ The findings of both reviews are listed in the table below.
      - both outcomes stated in the interface specification, section 7
      - ``tests/unit/interfaces`` APB bench sweeps each reset over every
        handshake phase
+   * - R16
+     - Placed with ideal clocks, the decision unit's compare and select, the
+       inverse engine's kernel select, the quantizer's stage 3 and the forward
+       engine's rotations missed the 841.7 ps clock by 83 to 223 ps (runs/09)
+     - high
+     - stages split in all four units; the depths became ``FWD_DEPTH4`` 5,
+       ``FWD_DEPTH8`` 11, ``QUANT_DEPTH`` 4, ``INV_DEPTH4`` 6,
+       ``INV_DEPTH8`` 9, ``COST_DEPTH`` 12 and ``DECIDE_DEPTH`` 3, and the
+       8-point inverse path skips the 4-point stages; leaf turnaround 102 of
+       104 cycles and block 573 slots of 576, with 2 and 3 cycles of margin
+     - ``model/schedule.py`` proof and figures; ``test=workload`` prints
+       ``FIGURE block_cycles 574``; runs/11

@@ -839,52 +839,54 @@ table.
 
 The figures below were printed by ``python3 model/schedule.py`` for
 ``LANES`` = 4 and the depths of ``rtl/txs_pkg.sv`` (``PRED_DEPTH`` 3,
-``FWD_DEPTH4`` 5, ``FWD_DEPTH8`` 11, ``QUANT_DEPTH`` 3, ``DEQ_DEPTH`` 2,
-``INV_DEPTH4`` 4, ``INV_DEPTH8`` 9, ``RATE_DEPTH`` 3, ``COST_DEPTH`` 6,
-``DECIDE_DEPTH`` 2).
+``FWD_DEPTH4`` 5, ``FWD_DEPTH8`` 11, ``QUANT_DEPTH`` 4, ``DEQ_DEPTH`` 2,
+``INV_DEPTH4`` 6, ``INV_DEPTH8`` 9, ``RATE_DEPTH`` 3, ``COST_DEPTH`` 12,
+``DECIDE_DEPTH`` 3).
 
 ======  ==========  ==========  ==========
 Leaf    Start slot  Ready slot  Turnaround
 ======  ==========  ==========  ==========
-0       180         270         90
-1       277         367         90
-2       374         464         90
-3       471         561         90
+0       22          124         102
+1       124         226         102
+2       226         328         102
+3       328         430         102
 ======  ==========  ==========  ==========
 
-The worst turnaround is 90 cycles against the bound of 104. The leaf period is
-97 cycles. The 8x8 candidates run ahead of leaf 0 and then in the gaps that
-the leaves leave. The last verdict of the block is in slot 561, so the
-decision is valid in slot 563 and the table is 564 slots long.
+The worst turnaround is 102 cycles against the bound of 104. The leaf period
+equals the turnaround. The 8x8 candidates run in the gaps that the leaves
+leave and after leaf 3, and the last verdict of the block is in slot 569, so
+the decision is valid in slot 572 and the table is 573 slots long.
 
 ``txs_seq`` starts the next block's slot 0 two cycles after the decision
-slot, so a block takes ``BLOCK_SLOTS + 1`` cycles, 565 against the block
-period of 576. The top-level testbench's workload measures 565 cycles
+slot, so a block takes ``BLOCK_SLOTS + 1`` cycles, 574 against the block
+period of 576. The top-level testbench's workload measures 574 cycles
 (``bench_block_cycles`` of ``signoff run signoff/sighet_txs.toml --only
-lock,design,bench``). A block in the same block column as the block before it
+design,bench``). A block in the same block column as the block before it
 starts 4 cycles later, because it reads its top edge only after that block's
-bottom row is written (6.2), so it takes 569 cycles.
+bottom row is written (6.2), so it takes 578 cycles. That happens only in a
+frame one block wide, whose rate is far below the target.
 
 The 8-point depths set both how long an 8x8 candidate holds its banks and how
 far the inverse slots of its row pass trail the forward slots. The table below
 gives the block length that the same command printed for copies of
 ``txs_pkg.sv`` with other 8-point depths (``--package`` and ``--output``
-pointing to the copies). The turnaround is 90 in every case.
+pointing to the copies). The turnaround is 102 in every case.
 
 ============  ============  ===========
 FWD_DEPTH8    INV_DEPTH8    BLOCK_SLOTS
 ============  ============  ===========
-11            9             564
-11            7             556
-11            6             551
-10            9             562
-9             9             558
-9             7             558
+11            9             573
+11            10            575
+11            11            582
+10            9             576
+9             9             571
+8             9             570
 ============  ============  ===========
 
-At ``LANES`` = 2 with the present depths the script gives a turnaround of 155
-against 208 and a table of 1044 slots against a block period of 1152, with
-``SLOT_BITS`` = 11.
+The generator places the 8x8 candidates greedily, so the block length does
+not fall steadily with the depths. At ``LANES`` = 2 with the present depths
+the script gives a turnaround of 166 against 208 and a table of 1068 slots
+against a block period of 1152.
 
 6. Memories
 ===========

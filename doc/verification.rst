@@ -234,3 +234,49 @@ not specified. It does not check that ``ro_valid`` and ``ro_data`` hold while
 reads no cost-table slot while a block rewrites it (the order is free there)
 and no slot that no block has written since the last core reset. The counters
 do not wrap in any run.
+
+7. Mutation check
+=================
+
+The mutation check of the sign-off (``signoff run signoff/sighet_txs.toml
+--only design,bench,mutants -j 6``) with the runs of section 3 catches 28 of
+30 mutants drawn over all modules and 16 of 20 drawn in control logic, against
+bars of 26 and 14. The survivors and their status are given in the table
+below.
+
+======  ====================================  ======================================  =============================================
+Mutant  Place                                 Change                                  Status
+======  ====================================  ======================================  =============================================
+6       ``txs_decide.sv:1169``,               the pair register of a cost-table       not observable: the word of an odd cost takes
+        ``pair_low``                          stream is loaded at every verdict, not  the register before that cycle, and the next
+                                              only at even cost indices               even verdict reloads it, because each stream's
+                                                                                      verdicts come in index order
+14      ``txs_sram_256x128.sv:27``,           ``u_cs1`` reloads ``rdata`` in every    not observable: ``txs_result_out`` takes each
+        ``read_issued``                       cycle instead of holding it             read word only in cycle t + 2, when both
+                                                                                      versions hold the same word
+91      ``txs_decide.sv:1081``,               the leaf stream counts as done from     not observable: the decision also waits for
+        ``leaves_done``                       the cycle after block start             the last 8x8 verdict, which the schedule puts
+                                                                                      in slot 570, after the last leaf (ready in
+                                                                                      slot 430)
+92      ``txs_inv_txfm.sv:172``,              ``deq1_valid`` leaves reset high, so    not observable: after traffic the quantizer's
+        ``deq1_valid``                        one stray dequantized row can be        last tag is a row pass, whose group the next
+                                              issued after each reset                 candidate on that bank writes again before its
+                                                                                      column pass; from power-up a stray beat only
+                                                                                      reaches registers that the next block start
+                                                                                      clears and a cost-table slot not yet written
+101     ``txs_block_in.sv:164``,              the carry flag of RESYNC_DROPS is       open: RESYNC_DROPS reads 0x0001_FFFF instead
+        ``count_full``                        loaded between drops instead of at      of 0x0000_FFFF after 65,535 drops, and the
+                                              each drop, so bits 31:16 step one drop  590,000 cycles of such a run take 25 to 29 s,
+                                              early                                   which the 40 s budget of all runs leaves no
+                                                                                      room for
+102     ``txs_decide.sv:403``,                the write enable of one row part of     not observable: it can write only in the first
+        ``block_write``                       8x8 reconstruction buffer 1 also acts   reset cycle, while ``s1_valid`` is still high,
+                                              during reset                            into a buffer that every 8x8 candidate writes
+                                                                                      whole before its verdict
+======  ====================================  ======================================  =============================================
+
+Mutant 101 was caught by an eleventh run that sent 65,536 dropped blocks and
+read the counters after 65,535 and 65,536 of them (``APB read of 01c returned
+0001ffff, expected 0000ffff``), which raised the control figure to 17 of 20.
+That run took 28.6 s of the 45 s that all runs then took together, so it was
+removed and the mutant stays open.

@@ -22,8 +22,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 puts "eco: before, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
   worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
-# Repair in the space the fillers leave, then route the touched nets again
-remove_fillers
+# Repair, then route the touched nets again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -31,12 +30,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
-filler_placement $filler_cells
 global_connect
 detailed_route \
   -output_drc $build_dir/eco_drc.rpt \
-  -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer $signal_layer_max \
   -droute_end_iter $route_end_iteration \
   -verbose 1
 

@@ -11,6 +11,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 
+# Filler and decap cells in every gap left after routing. They carry only
+# the rails and M1 shapes, below the signal layers.
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

@@ -259,7 +259,11 @@ set route_end_iteration 64
 # Cells without logic, left out of the final netlist
 set physical_cells   {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
 
-set filler_cells     {
-  DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L   DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L   DECAPx1_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+# Fill in each flavour that repair uses, since the placer fills a gap with
+# cells of its neighbours' implant
+set filler_cells     {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
 }

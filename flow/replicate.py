@@ -1,0 +1,320 @@
+# ============================================================================
+# replicate.py : high-fanout registers copied by placed load clusters
+# ============================================================================
+
+import collections
+import math
+import os
+import re
+import sys
+import time
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from session import Session  # noqa: E402
+
+# Loads per copy, four below the specification's 32 to leave room for the
+# buffers and moves of electrical repair and legal placement
+LOAD_LIMIT = 28
+
+# Buffers, hold buffers and inverters pass a flop's loads on to the flop
+TRANSPARENT = re.compile(r"^(BUF|HB\d|INV|CKINVDC)x")
+INVERTING = re.compile(r"^(INV|CKINVDC)x")
+
+# Scan pins belong to the scan network and stay with the original flop
+SCAN_PINS = {"SI", "SE"}
+
+# The fakeram clock pins are declared as signals in the kit's LEF
+MACRO_CLOCK_PINS = {"clk"}
+
+# Synchronizer stages live in instances named *_sync and are never copied
+SYNCHRONIZER = re.compile(r"(^|\.)\w*_sync\.")
+
+# Inverter size by the loads it drives
+INVERTER_SIZES = [(6, "INVx2_ASAP7_75t_L"), (16, "INVx3_ASAP7_75t_L"), (LOAD_LIMIT, "INVx4_ASAP7_75t_L")]
+
+# Each pass adds copies as loads of the flops upstream, which the next pass sees
+PASS_LIMIT = 8
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def is_flop(master):
+    if master.isBlock():
+        return False
+    clocked = any(mterm.getSigType() == "CLOCK" and mterm.getIoType() == "INPUT"
+                  for mterm in master.getMTerms())
+    gate = any(mterm.getName() == "GCLK" for mterm in master.getMTerms())
+    return clocked and not gate
+
+
+def outputs(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+
+
+def centre(rect):
+    return ((rect.xMin() + rect.xMax()) / 2, (rect.yMin() + rect.yMax()) / 2)
+
+
+class Leaf:
+    """A load at the end of a flop's buffer tree."""
+
+    def __init__(self, terminal, polarity, counted):
+        self.terminal = terminal
+        self.polarity = polarity
+        self.counted = counted
+        self.x, self.y = centre(terminal.getBBox())
+
+    def move(self, net):
+        self.terminal.connect(net)
+
+
+class Tree:
+    """A flop's output net, the buffers and inverters under it, and its leaves."""
+
+    def __init__(self, root):
+        self.root = root
+        self.buffers = []
+        self.nets = []
+        self.leaves = []
+        self.clocked = False
+        pending = [(root, 0)]
+        seen = set()
+        while pending:
+            net, polarity = pending.pop()
+            if net.getId() in seen:
+                continue
+            seen.add(net.getId())
+            self.nets.append(net)
+            for bterm in net.getBTerms():
+                if bterm.getIoType() == "OUTPUT":
+                    self.leaves.append(Leaf(bterm, polarity, True))
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                if TRANSPARENT.match(master.getName()):
+                    self.buffers.append(inst)
+                    flip = 1 if INVERTING.match(master.getName()) else 0
+                    pending += [(out.getNet(), polarity ^ flip) for out in outputs(inst) if out.getNet()]
+                    continue
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() == "CLOCK":
+                    self.clocked = True
+                    self.leaves.append(Leaf(iterm, polarity, False))
+                    continue
+                counted = mterm.getName() not in SCAN_PINS
+                if master.isBlock() and mterm.getName() in MACRO_CLOCK_PINS:
+                    counted = False
+                self.leaves.append(Leaf(iterm, polarity, counted))
+
+    def load_count(self):
+        return sum(1 for leaf in self.leaves if leaf.counted)
+
+
+def bisect(leaves, limit):
+    """Clusters of at most limit leaves, cut at the median of the wider side."""
+    count = math.ceil(len(leaves) / limit)
+    if count <= 1:
+        return [leaves]
+    width = max(leaf.x for leaf in leaves) - min(leaf.x for leaf in leaves)
+    height = max(leaf.y for leaf in leaves) - min(leaf.y for leaf in leaves)
+    ordered = sorted(leaves, key=(lambda leaf: leaf.x) if width >= height else (lambda leaf: leaf.y))
+    first = count // 2
+    cut = round(len(leaves) * first / count)
+    return bisect(ordered[:cut], limit) + bisect(ordered[cut:], limit)
+
+
+def centroid(leaves):
+    return (sum(leaf.x for leaf in leaves) / len(leaves), sum(leaf.y for leaf in leaves) / len(leaves))
+
+
+class Replicator:
+
+    def __init__(self, session, block):
+        self.session = session
+        self.block = block
+        self.core = session.core()
+        database = block.getDataBase()
+        self.inverters = [(bound, database.findMaster(name)) for bound, name in INVERTER_SIZES]
+        if any(master is None for _, master in self.inverters):
+            sys.exit("replicate.py: inverter masters not found")
+        self.group = {}
+        self.copies = collections.defaultdict(int)
+        self.first_loads = {}
+        self.clone_total = 0
+        self.inverter_total = 0
+
+    def unique(self, base, finder):
+        name = base
+        index = 1
+        while finder(name) is not None:
+            index += 1
+            name = f"{base}_{index}"
+        return name
+
+    def place(self, inst, x, y):
+        master = inst.getMaster()
+        left = min(max(int(x - master.getWidth() / 2), self.core.xMin()), self.core.xMax() - master.getWidth())
+        bottom = min(max(int(y - master.getHeight() / 2), self.core.yMin()), self.core.yMax() - master.getHeight())
+        inst.setOrient("R0")
+        inst.setLocation(left, bottom)
+        inst.setPlacementStatus("PLACED")
+
+    def drive(self, flop, net, cluster):
+        """Connect a cluster to a flop's output net, through one inverter where inverted."""
+        for leaf in cluster:
+            if leaf.polarity == 0:
+                leaf.move(net)
+        inverted = [leaf for leaf in cluster if leaf.polarity == 1]
+        if not inverted:
+            return
+        loads = sum(1 for leaf in inverted if leaf.counted)
+        master = next((master for bound, master in self.inverters if loads <= bound), self.inverters[-1][1])
+        name = self.unique(f"{flop.getName()}_inverter", self.block.findInst)
+        inverter = odb.dbInst_create(self.block, master, name)
+        x, y = centroid(inverted)
+        self.place(inverter, x, y)
+        input_pin = [iterm for iterm in inverter.getITerms() if iterm.isInputSignal()][0]
+        input_pin.connect(net)
+        inverted_net = odb.dbNet_create(self.block, self.unique(f"{flop.getName()}_inverted", self.block.findNet))
+        outputs(inverter)[0].connect(inverted_net)
+        for leaf in inverted:
+            leaf.move(inverted_net)
+        self.inverter_total += 1
+
+    def clone(self, flop):
+        original = self.group.get(flop.getName(), flop.getName())
+        self.copies[original] += 1
+        name = f"{original}_copy{self.copies[original]}"
+        while self.block.findInst(name) is not None:
+            self.copies[original] += 1
+            name = f"{original}_copy{self.copies[original]}"
+        copy = odb.dbInst_create(self.block, flop.getMaster(), name)
+        self.group[name] = original
+        self.clone_total += 1
+        return copy
+
+    def replicate(self, flop, tree):
+        original = self.group.get(flop.getName(), flop.getName())
+        self.first_loads.setdefault(original, tree.load_count())
+
+        counted = [leaf for leaf in tree.leaves if leaf.counted]
+        clusters = bisect(counted, LOAD_LIMIT)
+        home = centre(flop.getBBox())
+        nearest = min(range(len(clusters)),
+                      key=lambda index: math.dist(home, centroid(clusters[index])))
+        clusters[0], clusters[nearest] = clusters[nearest], clusters[0]
+        clusters[0] += [leaf for leaf in tree.leaves if not leaf.counted]
+
+        # Copies and their output nets, loads moved off the old tree
+        output_pin = outputs(flop)[0]
+        self.drive(flop, tree.root, clusters[0])
+        copies = []
+        for cluster in clusters[1:]:
+            copy = self.clone(flop)
+            self.place(copy, *centroid(cluster))
+            net = odb.dbNet_create(self.block, self.unique(f"{copy.getName()}_{output_pin.getMTerm().getName()}",
+                                                           self.block.findNet))
+            copy.findITerm(output_pin.getMTerm().getName()).connect(net)
+            self.drive(copy, net, cluster)
+            copies.append(copy)
+
+        # Old buffers and inverters, and their nets once empty
+        for inst in tree.buffers:
+            odb.dbInst_destroy(inst)
+        for net in tree.nets:
+            if net.getId() != tree.root.getId() and not net.getITerms() and not net.getBTerms():
+                odb.dbNet_destroy(net)
+
+        return [(copy, flop) for copy in copies]
+
+    def connect_inputs(self, pairs):
+        for copy, flop in pairs:
+            for iterm in flop.getITerms():
+                if iterm.isInputSignal() and iterm.getNet() is not None:
+                    copy.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
+
+
+def survey(block):
+    """Every single-output flop with the tree under its output."""
+    trees = {}
+    for inst in block.getInsts():
+        if not is_flop(inst.getMaster()):
+            continue
+        pins = [iterm for iterm in outputs(inst) if iterm.getNet() is not None]
+        if len(pins) == 1:
+            trees[inst.getName()] = (inst, Tree(pins[0].getNet()))
+        elif len(pins) > 1:
+            trees[inst.getName()] = (inst, None)
+    return trees
+
+
+def main():
+    started = time.time()
+    database = sys.argv[1]
+    session = Session()
+    block = session.read(database)
+    replicator = Replicator(session, block)
+
+    # Passes until no flop that may be copied is over the limit
+    kept = {}
+    before = None
+    for index in range(PASS_LIMIT):
+        trees = survey(block)
+        counts = {name: tree.load_count() for name, (_, tree) in trees.items() if tree is not None}
+        if before is None:
+            before = counts
+        over = [name for name in trees if trees[name][1] is None or counts[name] > LOAD_LIMIT]
+        work = []
+        for name in over:
+            flop, tree = trees[name]
+            if tree is None:
+                kept[name] = "more than one output"
+            elif SYNCHRONIZER.search(plain(name)):
+                kept[name] = "synchronizer stage"
+            elif tree.clocked:
+                kept[name] = "drives a clock pin"
+            else:
+                work.append(name)
+        if not work:
+            break
+        pairs = []
+        for name in work:
+            pairs += replicator.replicate(*trees[name])
+
+        # Inputs join only after every tree of the pass is rebuilt, because a
+        # data net of one flop may be an old net of another flop's tree
+        replicator.connect_inputs(pairs)
+        print(f"replicate.py: pass {index + 1}: {len(work)} flops over {LOAD_LIMIT} loads, {len(pairs)} copies added")
+
+    trees = survey(block)
+    after = {name: tree.load_count() for name, (_, tree) in trees.items() if tree is not None}
+    left = sorted(name for name, count in after.items() if count > LOAD_LIMIT)
+
+    # Register groups
+    members = collections.Counter(replicator.group.values())
+    for original in sorted(replicator.first_loads, key=lambda name: -replicator.first_loads[name]):
+        print(f"replicate.py: {plain(original)} {replicator.first_loads[original]} loads -> "
+              f"{members[original] + 1} copies")
+    for name in left:
+        reason = kept.get(name, f"still over after {PASS_LIMIT} passes")
+        print(f"replicate.py: {plain(name)} kept at {after[name]} loads ({reason})")
+
+    # Supplies of the new cells
+    session.tcl("global_connect")
+
+    over_before = sum(1 for count in before.values() if count > LOAD_LIMIT)
+    print(f"replicate.py: {over_before} flops over {LOAD_LIMIT} loads before, {len(left)} after, "
+          f"{len(replicator.first_loads)} registers copied, {replicator.clone_total} copies and "
+          f"{replicator.inverter_total} inverters added, {time.time() - started:.0f} s")
+
+    session.write(database)
+
+
+if __name__ == "__main__":
+    main()
