@@ -25,7 +25,8 @@ run = $(1) >> $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds views
-.PHONY: picture check-floorplan check-fanout check-vt report-clock ci-checks ci-flow FORCE
+.PHONY: picture check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
+.PHONY: ci-checks ci-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -77,13 +78,16 @@ PLACE_SECTIONS := Design Placement Routing
 
 $(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) --sections $(PLACE_SECTIONS) --files $(BUILD)/floorplan.odb constraints/func.sdc \
-	  flow/global_place.tcl flow/session.py flow/scan_stitch.py
+	  flow/global_place.tcl flow/session.py flow/replicate.py flow/scan_stitch.py
 
+# Global placement, then register copies by placed load clusters, then the
+# scan chains, which take in the copies
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	@rm -f $(BUILD)/global_place.log
 	$(call run,$(OPENROAD) flow/global_place.tcl,$(BUILD)/global_place.log)
+	$(call run,$(ODB_PYTHON) flow/replicate.py $(BUILD)/global_place.odb,$(BUILD)/global_place.log)
 	$(call run,$(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/global_place.odb,$(BUILD)/global_place.log)
-	@grep -E "GPL-0003|GPL-0004|GPL-0018|^scan_stitch.py" $(BUILD)/global_place.log | tail -n 20
+	@grep -E "GPL-0003|GPL-0004|GPL-0018|^replicate.py: [0-9]|^scan_stitch.py" $(BUILD)/global_place.log | tail -n 20
 
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
 	@$(STAMP) --sections $(PLACE_SECTIONS) --files $(BUILD)/global_place.odb constraints/func.sdc flow/place.tcl
@@ -205,6 +209,19 @@ report-clock: $(BUILD)/final.odb
 	    { tail -n 3 $(BUILD)/clock_$$corner.log; exit 1; }; \
 	  sed -n '1,/^more than/p' $(BUILD)/clock_$$corner.log; \
 	done
+
+# Simulations of the final netlist: no control output unknown after reset,
+# every scan chain flushed, and the leaf turnaround and pass-through latency
+# on the RTL and on the netlist
+check-fourstate: $(BUILD)/final.odb
+	tests/fourstate/run.sh --netlist $(BUILD)/final.v
+
+check-scan: $(BUILD)/final.odb
+	tests/scan/run.sh $(BUILD)/final.v
+
+check-latency: $(BUILD)/final.odb
+	tests/latency/run.sh
+	tests/latency/run.sh --netlist $(BUILD)/final.v
 
 ci-checks: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb CHECK_SDC=constraints/func.sdc $(OPENROAD) flow/ci_checks.tcl \

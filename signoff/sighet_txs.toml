@@ -74,3 +74,24 @@ scheme = "qualified"
 from   = ["u_apb.core_rdata[*]_reg"]
 to     = ["u_apb.apb_prdata[*]_reg"]
 reason = "read data, held from the acknowledge until the next request; the APB side samples it on the synchronized acknowledge"
+
+# The project's own checks, each seen to fail on a planted fault
+[[fault]]
+name    = "fourstate_open_valid"
+build   = "python3 tests/fourstate/open_pin.py build/sighet_txs/final.v u_result_out.head_valid_reg D"
+command = "tests/fourstate/run.sh --netlist build/sighet_txs/final.v"
+says    = "ro_valid unknown"
+needs   = ["build/sighet_txs/final.v"]
+
+[[fault]]
+patch   = "tests/latency/late_pass_through.patch"
+command = "tests/latency/run.sh"
+says    = "pass_through_latency 3 cycles"
+
+[[fault]]
+name    = "scan_enable_held_low"
+build   = "python3 tests/scan/break_chain.py build/sighet_txs/final.v build/sighet_txs/final.v --chain 7 --fault enable"
+command = "tests/scan/run.sh build/sighet_txs/final.v"
+says    = "chain 7 on clk: no output follows the input"
+needs   = ["build/sighet_txs/final.v"]
+release = true
