@@ -161,6 +161,7 @@ detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew -setup -digits 1
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
