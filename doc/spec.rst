@@ -1032,23 +1032,24 @@ figures below are from the log of ``make floorplan`` on the present synthesis
 ==================================================  ========================
 Item                                                Value
 ==================================================  ========================
-standard cells as synthesized                       15,532.2 um2
-flops, counted at the ``SDFHx1`` area               17,741
-standard cells after the scan swap                  16,825.5 um2
+standard cells as synthesized                       17,303.4 um2
+flops, counted at the ``SDFHx1`` area               22,721
+standard cells after the scan swap                  18,959.8 um2
 macros, 2 x 16.72 x 84.0 plus 3 x 16.72 x 42.0      4,915.7 um2
-core area at 0.53                                   41,021.1 um2
-core, width and height rounded to the grid          222.048 x 185.760 um
-die, with a 2.16 um margin on each side             226.368 x 190.080 um
-starting utilization                                52.71%
-aspect ratio                                        1.195
+core area at 0.53                                   45,048.1 um2
+core, width and height rounded to the grid          232.416 x 194.400 um
+die, with a 2.16 um margin on each side             236.736 x 198.720 um
+starting utilization                                52.84%
+aspect ratio                                        1.196
 ==================================================  ========================
 
 The width is rounded to 0.432 um and the height to 2.16 um (eight rows), so
 that the core edges fall on the site grid and on the M4 and M5 tracks and a
 macro flush with an edge keeps its pins on track. The margin of eight rows
 between core and die gives every port pin its own escape. The outline follows
-each synthesis until RTL freeze and is fixed from then on. The first
-synthesis gave a core of 223.8 x 185.8 um. Coordinates below are from the
+each synthesis until RTL freeze and is fixed from then on. The figures above
+are those of the frozen RTL, whose core area is 45,181.7 um2 and die area
+47,044.2 um2. The first synthesis gave a core of 223.8 x 185.8 um. Coordinates below are from the
 core's lower-left corner.
 
 7.1 Macros
@@ -1063,10 +1064,10 @@ MY they face east.
 Instance  Macro               Orient  Lower left (um)      Placement
 ========  ==================  ======  ===================  ==========================================
 u_cs0     fakeram_256x128     MY      0.000, 0.000         south-west corner, pins to the centre
-u_cs1     fakeram_256x128     R0      205.328, 0.000       south-east corner, pins to the centre
-u_lb0     fakeram_256x64      MY      33.264, 143.760      north edge at 0.15 of the width, pins east
-u_lb1     fakeram_256x64      R0      133.056, 143.760     north edge at 0.60 of the width, pins west
-u_ct      fakeram_256x64      MY      149.776, 143.760     abutting the pinless east side of u_lb1
+u_cs1     fakeram_256x128     R0      215.696, 0.000       south-east corner, pins to the centre
+u_lb0     fakeram_256x64      MY      34.992, 152.400      north edge at 0.15 of the width, pins east
+u_lb1     fakeram_256x64      R0      139.536, 152.400     north edge at 0.60 of the width, pins west
+u_ct      fakeram_256x64      MY      156.256, 152.400     abutting the pinless east side of u_lb1
 ========  ==================  ======  ===================  ==========================================
 
 The coefficient stores stand in the south corners with their level writers
@@ -1074,8 +1075,8 @@ at their pins and the result formatter between them, over the ``ro_*`` pins.
 The line buffers face the band between them on the north edge, which holds
 the block input and the predictor under the ``bi_*`` pins. Every gap between
 a macro and an edge or another macro is zero or at least 15 um, so every row
-gets taps. The smallest are 33.3 um from u_lb0 to the west edge, 55.6 um from
-u_ct to the east edge and 59.8 um between the north macros and the stores.
+gets taps. The smallest are 35.0 um from u_lb0 to the west edge, 59.4 um from
+u_ct to the east edge and 68.4 um between the north macros and the stores.
 The units carry no region constraint. The macro and pin positions are chosen
 so that the loop from the predictor through the engines to the decision
 closes in the centre.
@@ -1086,7 +1087,7 @@ closes in the centre.
 The pins are placed by ``flow/pins.py``, by group, evenly along a span of
 their edge. The groups are given below, with spans as fractions of the core
 width on the north and south edges. On the west and east edges the span is
-the band from 4 um above the coefficient stores to the top, 88.0 to 182.8 um
+the band from 4 um above the coefficient stores to the top, 88.0 to 191.2 um
 in the present floorplan.
 
 =========  ===============================================  ============  =====  ======
@@ -1122,22 +1123,44 @@ endcap. The present floorplan holds 2,438 taps and 2,044 endcaps.
 8. Clock structure
 ==================
 
-The clock-tree stage is not written yet, and this section is its
-specification. ``clk`` enters at the middle of the north edge (x = 111.0 um)
-and its tree is built from there. Each of the 92 clock gates of section 4.2
-is a node of the tree, with its gated group below it. The five SRAM clock
-pins are connected to the register tree after clock-tree synthesis, next to
-the registers that drive and capture their ports, so that the macros see the
-same insertion delay as those registers. ``apb_pclk`` has its own small tree
-from its pin in the ``apb_*`` group. Clock nets route on M5 to M7 with double
-spacing.
+``clk`` enters at the middle of the north edge, and ``flow/cts.tcl`` builds
+its tree from there with BUFx4, BUFx8 and BUFx12f buffers (BUFx12f at the
+root). Clock wires are estimated on M5 during the build, and the tree routes
+on M5 to M7. Each of the 92 clock gates of section 4.2 is a node of the tree
+with its gated group below it. ``apb_pclk`` has its own small tree from its
+pin in the ``apb_*`` group. The steps that follow the tree builder are given
+below.
+
+======================  =========================================================
+Step                    Action
+======================  =========================================================
+SRAM clock pins         taken off the clock net before the tree is built, and
+                        then each joined to the leaf net of the register tree
+                        whose buffer stands nearest its pin
+gated groups            a clock gate whose group arrives earlier than the mean
+                        register by more than half a buffer gets one BUFx4
+                        (about 22 ps at SS) ahead of its clock pin for each such
+                        step
+constraints             ``constraints/func.sdc`` read again with the tree
+                        marked as built, so that the port delays count from the
+                        mean arrival
+repair, functional      electrical repair, then setup and hold at SS and FF
+repair, shift           hold at SS and FF with ``constraints/shift.sdc`` in a
+                        session of its own, for the scan paths
+======================  =========================================================
+
+The tree builder places the macros on a tree of their own and balances the
+clock gates as sinks, so both corrections are needed. On the first tree the
+clock pin of ``u_cs0`` hung on a leaf 114 um away and arrived 151 ps after
+the mean register, and the gated groups of the pass-through stage 1 and the
+predictor buffers arrived up to 32 ps early (runs/10).
 
 Port registers stand at the four edges, and the port budgets are set from
-the mean clock arrival at them. The sign-off holds every port register to
-within 30 ps of that mean at every corner. The pass-through data registers
-and the predictor's gated groups are behind gates, so the gated branches are
-balanced against the free ones, and their arrivals are reported at every
-corner.
+the mean clock arrival at the registers. The sign-off holds every port
+register to within 30 ps of that mean at every corner.
+``scripts/report_clock.tcl`` reports the insertion delay and skew over all
+registers and for the port registers of each interface at SS and FF, one
+corner a session.
 
 9. Power grid and IR budget
 ===========================
@@ -1195,30 +1218,31 @@ not to be used. The SLVT share has not been measured yet.
 11. Size
 ========
 
-The present synthesis (``make synth``, ``LANES`` = 4) gave the figures below,
-from ``synth_stat.txt`` and the floorplan log. The first synthesis, on the
-first RTL that elaborated with the schedule package, gave 116,979 cells and
-17,963 flops.
+The synthesis of the frozen RTL (``make synth``, ``LANES`` = 4) gave the
+figures below, from ``synth_stat.txt`` and the floorplan log. The first
+synthesis, on the first RTL that elaborated with the schedule package, gave
+116,979 cells and 17,963 flops. The pipeline stages added for timing (R16 in
+the review table) account for most of the growth since.
 
 =======================================  ================
 Item                                     Value
 =======================================  ================
-cells, macros included                   114,712
-flops (``DFFHQNx1``)                     17,741
+cells, macros included                   124,074
+flops (``DFFHQNx1``)                     22,721
 flops with asynchronous reset            4
-clock gates (``ICGx1``)                  60
+clock gates (``ICGx1``)                  92
 macros                                   5
-area, Liberty, macros included           20,348.0 um2
-of which sequential                      5,174.8 um2
-standard cells, LEF area                 15,532.2 um2
+area, Liberty, macros included           22,119.3 um2
+of which sequential                      6,627.0 um2
+standard cells, LEF area                 17,303.4 um2
 =======================================  ================
 
 The planning estimate was 50,000 cells and about 7,000 um2 of standard cells.
-The present synthesis is 2.3 times the cell estimate and 2.2 times the area.
-The
+The synthesis is 2.5 times the cell estimate and 2.5 times the area. The
 sign-off's size bar is 1.5 times its setting of 100,000 cells, so the
 netlist is within it. The netlist is flat, and only the flops keep their
 unit's name after mapping, so the cells of each unit have not been counted.
+Placement adds register copies for the fanout target (section 12).
 
 ``LANES`` is set after the first synthesis to the value in the accepted range
 of 2 to 8 whose cell count comes nearest 50,000. ``LANES`` = 8 is excluded,
@@ -1231,10 +1255,10 @@ pointing to a copy of ``txs_pkg.sv`` with ``LANES`` = 2.
 =====================================  ==================  =================
 Figure                                 ``LANES`` = 4       ``LANES`` = 2
 =====================================  ==================  =================
-cells                                  114,712             not measured
-leaf turnaround, cycles (bound)        89 (104)            150 (208)
-block length, slots (period)           560 (576)           1044 (1152)
-block length at four-lane scale        560                 522
+cells                                  124,074             not measured
+leaf turnaround, cycles (bound)        102 (104)           166 (208)
+block length, slots (period)           573 (576)           1068 (1152)
+block length at four-lane scale        573                 534
 =====================================  ==================  =================
 
 ``LANES`` stays at 4. The forward engine is written for four lanes and stops
@@ -1242,3 +1266,29 @@ elaboration for any other value, so no netlist at 2 lanes exists and the rule
 has been applied to one measured point only. At 2 lanes the schedule meets
 both scaled bounds, but each block takes twice the cycles, so 4K60 would need
 twice the instances.
+
+12. Register replication
+========================
+
+No flop outside the clock and scan networks may drive more than 32 loads
+after placement, counted through buffers and inverters. The RTL replicates
+the selects and steps that reach every lane, and ``flow/replicate.py`` copies
+the remaining high-fanout registers from placed positions, between global
+placement and scan stitching, so that the chains take in the copies.
+
+For each flop that reaches more than 28 leaf loads, the script removes its
+buffer and inverter tree, splits the loads into groups of at most 28 by
+repeated median cuts on the wider side of their bounding box, keeps the group
+nearest the flop on the flop itself, and gives every other group a copy
+(``NAME_copyN``) with the same data, clock and scan enable, placed at the
+group's centre. Loads of the inverted polarity are driven through one new
+inverter for each flop. A copy adds a load to the register upstream, so the
+script repeats until no flop is over the limit. Synchronizer stages are
+never copied. The margin of four loads leaves room for the buffers of
+electrical repair. On the frozen RTL the script copied 411 flops into 1,240
+copies with 1,124 inverters, and ``scripts/check_fanout.py`` then found a
+worst of 28 loads on the placed database (runs/11).
+
+A copy stands at its loads, so the net at its data input is long. Placing
+copies halfway between the flop and its loads recovered 95 ps of setup slack
+on a trial placement of an earlier netlist, and is not applied yet.

@@ -14,31 +14,89 @@ set_dont_use $cts_dont_use
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
 
+# Parasitics of the routed wires, read once for each corner
+define_process_corner -ext_model_index 0 X
+proc annotate {build_dir platform_dir corners} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+}
+
+annotate $build_dir $platform_dir $cts_corners
 puts "eco: before, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
   worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
-# Repair, then route the touched nets again
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+# ----------------------------------------------------------------------------
+# Repair, with new and resized cells placed among locked ones
+# ----------------------------------------------------------------------------
 
+# A cell's layout without its threshold flavour: a swap between flavours
+# keeps every pin shape, so its wires stay
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+set footprints [dict create]
+foreach inst [$block getInsts] {
+  dict set footprints [$inst getName] [footprint [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin 0 -skip_buffer_removal
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a new or resized cell is routed again
+set destroyed 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+}
+puts "eco: [llength $changed] cells added or resized, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 global_connect
-detailed_route \
-  -output_drc $build_dir/eco_drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
+if {[llength $changed]} {
+  detailed_route \
+    -output_drc $build_dir/eco_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+  puts "eco: [detailed_route_num_drvs] routing violations"
+  annotate $build_dir $platform_dir $cts_corners
+}
 
 write_db $build_dir/eco.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 puts "eco: after, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
-  worst hold slack [format %.1f [sta::worst_slack -min]] ps,\
-  [detailed_route_num_drvs] routing violations"
+  worst hold slack [format %.1f [sta::worst_slack -min]] ps"
