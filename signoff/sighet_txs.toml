@@ -60,19 +60,19 @@ reason = "APB reset, asserted at any time and released through its two-stage syn
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request_reg", "u_apb.acknowledge_reg", "reset_apb_core_reg"]
-reason = "four-phase request and acknowledge of the APB handshake, and the core's reset state seen by the APB side"
+from   = ["u_apb.request_reg", "u_apb.acknowledge_reg", "reset_apb_core_reg*"]
+reason = "four-phase request and acknowledge of the APB handshake, and the core's reset state seen by the APB side; placement copies a high-fanout register as NAME_copyN, hence the wildcards"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.cfg_sets[*]_reg", "u_apb.request_word[*]_reg", "u_apb.request_commit_reg"]
-to     = ["u_seq.committed[*]_reg", "u_apb.core_rdata[*]_reg", "u_apb.core_state[*]_reg", "u_apb.ct_addr[*]_reg", "u_apb.commit_copy_reg"]
+from   = ["u_apb.cfg_sets[*]_reg*", "u_apb.request_word[*]_reg*", "u_apb.request_commit_reg*"]
+to     = ["u_seq.committed[*]_reg*", "u_apb.core_rdata[*]_reg*", "u_apb.core_state[*]_reg*", "u_apb.ct_addr[*]_reg*", "u_apb.commit_copy_reg*"]
 reason = "configuration sets, request word and kind, held stable from the request until the acknowledge returns; the core samples them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.core_rdata[*]_reg"]
-to     = ["u_apb.apb_prdata[*]_reg"]
+from   = ["u_apb.core_rdata[*]_reg*"]
+to     = ["u_apb.apb_prdata[*]_reg*"]
 reason = "read data, held from the acknowledge until the next request; the APB side samples it on the synchronized acknowledge"
 
 # The project's own checks, each seen to fail on a planted fault
