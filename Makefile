@@ -231,7 +231,7 @@ ci-checks: $(BUILD)/place.odb
 	@grep -h "^ci_checks" $(BUILD)/ci_checks_func.log $(BUILD)/ci_checks_shift.log
 
 # The CI subset: through placement, its checks, then sign-off's early run
-ci-flow: ci-checks check-floorplan
+ci-flow: ci-checks check-floorplan check-fanout
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BUILD)/place.odb --out build/signoff-early
 
 FORCE:
