@@ -135,7 +135,7 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	@grep -E "^detail_route:" $(BUILD)/detail_route.log
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/detail_route.odb constraints/func.sdc flow/eco.tcl
+	@$(STAMP) --sections $(ROUTE_SECTIONS) ECO --files $(BUILD)/detail_route.odb constraints/func.sdc flow/eco.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.log

@@ -31,63 +31,69 @@ puts "eco: before, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
   worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
 # ----------------------------------------------------------------------------
-# Repair, with new and resized cells placed among locked ones
+# Setup: threshold swaps within each cell's footprint
 # ----------------------------------------------------------------------------
 
-# A cell's layout without its threshold flavour: a swap between flavours
-# keeps every pin shape, so its wires stay
+# A swap between flavours keeps every pin shape, so the wires stay as routed
+repair_timing -setup -setup_margin 0 -match_cell_footprint \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+
+# ----------------------------------------------------------------------------
+# Hold: buffers among locked cells, with their nets routed again
+# ----------------------------------------------------------------------------
+
+# A cell's layout without its threshold flavour
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
 }
 
-set footprints [dict create]
-foreach inst [$block getInsts] {
-  dict set footprints [$inst getName] [footprint [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin 0 -skip_buffer_removal
-
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+if {$eco_hold_reroute && [sta::worst_slack -min] < 0} {
+  set footprints [dict create]
+  foreach inst [$block getInsts] {
+    dict set footprints [$inst getName] [footprint [[$inst getMaster] getName]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Every net on a new or resized cell is routed again
-set destroyed 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0 -skip_buffer_removal
+
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
     }
   }
-}
-puts "eco: [llength $changed] cells added or resized, $destroyed wires removed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-global_connect
-if {[llength $changed]} {
+  # Every net on a new or resized cell is routed again
+  set destroyed 0
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  puts "eco: [llength $changed] cells added or resized, $destroyed wires removed"
+
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  global_connect
   detailed_route \
     -output_drc $build_dir/eco_drc.rpt \
     -droute_end_iter $route_end_iteration \

@@ -267,3 +267,13 @@ foreach flavour {L SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Setup is repaired on the routed database by threshold swaps alone. Hold
+# repair places buffers and routes their nets again, which on this block
+# costs another pass of the detailed router (over half an hour at 8
+# threads), so it runs only where this is set.
+set eco_hold_reroute 0
