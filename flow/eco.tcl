@@ -34,19 +34,41 @@ puts "eco: before, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
 # Setup: threshold swaps within each cell's footprint
 # ----------------------------------------------------------------------------
 
-# A swap between flavours keeps every pin shape, so the wires stay as routed
-repair_timing -setup -setup_margin 0 -match_cell_footprint \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-
-# ----------------------------------------------------------------------------
-# Hold: buffers among locked cells, with their nets routed again
-# ----------------------------------------------------------------------------
-
 # A cell's layout without its threshold flavour
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
 }
+
+# A swap between flavours keeps every pin shape, so the wires stay as
+# routed. Any other resize is taken back.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0 -match_cell_footprint \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+set swapped 0
+set restored 0
+set database [ord::get_db]
+foreach inst [$block getInsts] {
+  set before [dict get $masters [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} {
+    continue
+  }
+  if {[footprint $before] eq [footprint $after]} {
+    incr swapped
+  } else {
+    $inst swapMaster [$database findMaster $before]
+    incr restored
+  }
+}
+puts "eco: $swapped threshold swaps kept, $restored resizes taken back"
+
+# ----------------------------------------------------------------------------
+# Hold: buffers among locked cells, with their nets routed again
+# ----------------------------------------------------------------------------
 
 if {$eco_hold_reroute && [sta::worst_slack -min] < 0} {
   set footprints [dict create]
