@@ -249,6 +249,16 @@ set clock_layer_min  M5
 set power_layers     {M8 M9}
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Setup is repaired on the routed database by threshold swaps alone. Hold
+# repair places buffers and routes their nets again, which on this block
+# costs another pass of the detailed router (over half an hour at 8
+# threads), so it runs only where this is set.
+set eco_hold_reroute 0
+
+# ----------------------------------------------------------------------------
 # Route and finish
 # ----------------------------------------------------------------------------
 
@@ -267,13 +277,3 @@ foreach flavour {L SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$flavour
   }
 }
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# Setup is repaired on the routed database by threshold swaps alone. Hold
-# repair places buffers and routes their nets again, which on this block
-# costs another pass of the detailed router (over half an hour at 8
-# threads), so it runs only where this is set.
-set eco_hold_reroute 0
