@@ -245,9 +245,13 @@ FORCE:
 
 OWN_CHECKS := check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
