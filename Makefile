@@ -180,7 +180,10 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/timing_model.tcl
 	@mkdir -p $(VIEWS)
 	$(call run,CORNER=$* $(OPENROAD) flow/timing_model.tcl,$(BUILD)/timing_model_$*.log)
 
-picture: $(BUILD)/place.png
+picture: $(BUILD)/place.png $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
+	klayout -b -r flow/picture.py -rd def_file=$(BUILD)/final.def -rd png_file=$@ > $(BUILD)/picture_final.log 2>&1
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
 	klayout -b -r flow/picture.py -rd def_file=$(BUILD)/place.def -rd png_file=$@ > $(BUILD)/picture.log 2>&1

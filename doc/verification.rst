@@ -280,3 +280,34 @@ read the counters after 65,535 and 65,536 of them (``APB read of 01c returned
 0001ffff, expected 0000ffff``), which raised the control figure to 17 of 20.
 That run took 28.6 s of the 45 s that all runs then took together, so it was
 removed and the mutant stays open.
+
+8. Netlist simulations
+======================
+
+Three simulations of the project cover what the sign-off command does not
+simulate. Each reads the netlist that it is given, with cell models that
+``tests/cell_models.tcl`` writes from the kit's Liberty at run time, and each
+was seen to fail on the planted fault named below, which the sign-off
+configuration also lists.
+
+==================  ====================================================  ==========================================
+Script              Check                                                 Planted fault
+==================  ====================================================  ==========================================
+tests/fourstate     Icarus, from all-X: both resets held for 40 ns, then  the D pin of ``u_result_out.head_valid_reg``
+                    400 ``clk`` and 100 ``apb_pclk`` cycles in which no   left open: ``ro_valid unknown``
+                    control output is X or Z; ``pt_out_valid`` counts
+                    from two cycles after a known ``pt_in_valid``
+tests/scan          Verilator, shift mode: a pattern flushed through      scan enable of one flop of chain 7 tied
+                    each of the 16 chains, length and inversion against   low: ``chain 7 on clk: no output follows
+                    the chain traced from the netlist                     the input``
+tests/latency       Verilator, three workload blocks: leaf turnaround     stage 2 of the pass-through one cycle
+                    from ``u_seq.slot_pred_start`` to                     late: ``pass_through_latency 3 cycles``
+                    ``u_decide.leaf_total_valid`` (bound 104) and
+                    pass-through latency at the ports (exactly 2), on
+                    the RTL and on the netlist
+==================  ====================================================  ==========================================
+
+Icarus does not read the RTL (unpacked array parameters in two units), so
+the four-state simulation runs on a netlist. ``apb_pslverr`` follows
+``apb_paddr`` while the slave is idle, so that simulation drives the
+address known while ``apb_psel`` is low, as an APB master does.
