@@ -1194,8 +1194,9 @@ its own static drop from the M9 straps to the cell rails. The boundary is
 thus the same surface for both levels, and the block is fed over its whole
 area instead of from its edges. The drop is computed at the power of the
 workload run of the testbench, with each SRAM counted at 1.5 mW (7.5 mW for
-the five). Power and IR drop have not been measured yet, and both will be
-estimates because the SRAM figure is not from a characterized view.
+the five). Power and IR drop have not been measured yet, because no routed
+database exists, and both will be estimates because the SRAM figure is not
+from a characterized view.
 
 10. Vt plan
 ===========
@@ -1213,7 +1214,11 @@ RVT      ``_R``       leakage recovery after routing where slack allows,       n
 =======  ===========  =======================================================  ======================
 
 Placement loads the LVT and RVT views and marks every RVT and SLVT cell as
-not to be used. The SLVT share has not been measured yet.
+not to be used, and the clock-tree stage allows SLVT for repair. After the
+tree of the run 10 netlist, 3,952 of 143,998 cells (2.74%) were SLVT
+(``scripts/check_vt.py``). The routed-database ECO swaps flavours within
+each cell's footprint only, so its wires stay. Leakage recovery to RVT has
+not been run.
 
 11. Size
 ========

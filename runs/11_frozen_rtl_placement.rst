@@ -63,6 +63,13 @@ setup at global route             -104.6 ps     -27.5 ps
 3. Findings
 ===========
 
+Sign-off's checks of the netlist were run on the placed database through a
+scratch configuration whose database is ``place.odb`` (``--only``): equiv
+passed 6 of 6 (with ``scan_en`` at 0, scan outputs not compared), gatesim 20
+of 20, structure 7 of 7, and crossings 7 of 7 once the crossing entries took
+in the placement copies (``NAME_copyN``) of the APB handshake registers. The
+rtl check was stopped before it ended, to free memory for routing.
+
 Hold repair still added 7,788 buffers. The clock pin of ``u_ct`` now hangs
 on the nearest leaf but arrives at 451 ps against 385.6 ps for the mean
 register, and the SRAM input paths of ``u_ct`` need hold buffers for it.

@@ -7,3 +7,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 05_abc_target_680,place,-350.8,-260778,12.2,0.10,,23150,133003,abc -D 680; kept
 07_tie_fanout,place,-345.8,-258808,12.2,0.10,,23174,133131,tie cell for each tied pin; no slew or capacitance violation
 09_two_bank_placement,place,-223.2,-74329,12.2,,,21279,136125,two 8x8 banks per transpose and FWD_DEPTH4 4; clean checkout through make ci
+10_clock_tree_trial,cts,-81.5,-20788,9.7,,,,148689,run 09 RTL; SRAM clock pin on a leaf 114 um away; 7363 hold buffers
+10_clock_tree_trial,global_route,-104.6,-55767,0.2,0,,,,0.25 adjustment on M2 to M7; 23% of resources
+11_frozen_rtl_placement,place,-84.4,-5166,12.2,,,22119,136579,frozen RTL 926cf76; 1240 register copies; fanout worst 28
+11_frozen_rtl_placement,cts,-22.6,-27,9.6,,,26885,150205,SRAM pins on nearest leaf; gated groups balanced
+11_frozen_rtl_placement,global_route,-27.5,-2782,-8.7,0,,,,rst_n bound misses its clock arrival
+12_first_detail_route,detail_route,,,,,5868,,,stopped in pass 3; 43346 violations after pass 0; 42 GB
+12_first_detail_route,global_route_B,-26.6,-2699,-37.8,0,,,,adjustments 0.6 0.55 0.35 0.1; M2 demand -37%
