@@ -96,8 +96,11 @@ port_budget apb_pclk 4000.0 {apb_presetn} {}
 # ----------------------------------------------------------------------------
 
 # rst_n is asserted at any time and released through the core synchronizer,
-# so it is bounded to one core period and has no hold check
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# so it has no hold check. Its input delay counts from the mean clock
+# arrival (about 400 ps after the tree), which the bound ignores, so the
+# bound is two core periods: one for that arrival and the port's budget, one
+# for the path to the synchronizer.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # apb_presetn likewise, through the APB synchronizer, bounded to one APB period

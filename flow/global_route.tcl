@@ -15,7 +15,9 @@ unset_dont_use $hold_cells
 
 # Signals on M2 to M7, the clock on M5 to M7
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_adjustment
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route \
   -congestion_iterations 100 \

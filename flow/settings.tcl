@@ -262,8 +262,10 @@ set eco_hold_reroute 0
 # Route and finish
 # ----------------------------------------------------------------------------
 
-# Routing resources held back from the global router on every signal layer
-set route_adjustment 0.25
+# Routing resources held back from the global router, by layer. The lowest
+# layers lose tracks to pin access, the M2 rails and the strap via stacks,
+# which the global router does not see, so they are held back most.
+set route_adjustment {M2 0.6 M3 0.55 M4 0.35 M5 0.1 M6 0.1 M7 0.1}
 set route_end_iteration 64
 
 # Cells without logic, left out of the final netlist
