@@ -40,8 +40,8 @@ lowest layers: the pin access of 150,000 cells, the M2 followpin rails and
 the M2-to-M9 via stacks under every strap. The even adjustment of 0.25
 therefore sends far too much wire to M2 and M3.
 
-3. Fix under trial
-==================
+3. Layer adjustments
+====================
 
 Global routing was run again on the same tree with adjustments of 0.6 on M2,
 0.55 on M3, 0.35 on M4 and 0.1 on M5 to M7 (variant B; variant A used 0.5,
@@ -62,7 +62,24 @@ worst hold             -8.7 ps      -8.5 ps      -37.8 ps
 
 In variant B hold at the fast corner falls to -37.8 ps on scan and data
 inputs of one gated group of the forward transpose, which the routed
-database ECO must repair with buffers. @@TRIAL@@
+database ECO must repair with buffers.
+
+Variant B is now the flow's setting (commit ``b9c47ef``). A detailed route
+of its global-route database, at 8 threads, ended its first pass with 35,385
+violations against 43,346, and was stopped there. The tool's lines::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4
+    Short                0   1702     34   2373     31    102
+    eolKeepOut           0   9366      0    478      0    488
+    Recheck             16   7842      0   4995      0   1361
+    [INFO DRT-0199]   Number of violations = 35385.
+
+The adjustments cut the first pass's violations by 18% only. Most of those
+left are end-of-line keep-outs and rechecks on M2 around cell pins, so the
+crowding is at pin access. The placement stages set no cell padding, and
+the cells sit at the 0.62 target density in the units' centres; padding in
+global and detailed placement is the next measure, judged again on the
+first pass of the detailed router.
 
 4. Not checked
 ==============

@@ -14,3 +14,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 11_frozen_rtl_placement,global_route,-27.5,-2782,-8.7,0,,,,rst_n bound misses its clock arrival
 12_first_detail_route,detail_route,,,,,5868,,,stopped in pass 3; 43346 violations after pass 0; 42 GB
 12_first_detail_route,global_route_B,-26.6,-2699,-37.8,0,,,,adjustments 0.6 0.55 0.35 0.1; M2 demand -37%
+12_first_detail_route,detail_route_B,,,,,35385,,,first pass only; stopped

@@ -67,12 +67,13 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- detailed routing: the global router's even 0.25 adjustment crowds M2 and
-  M3; adjustments of 0.6, 0.55, 0.35 and 0.1 move a third of that wire to
-  M5 and M6 (runs/12) and are the next run's setting
-- setup: `u_result_out.head_word` misses by up to 24 ps, and the `rst_n`
-  bound of the SDC leaves out the mean clock arrival that the port's input
-  delay counts (runs/11)
+- detailed routing: after three passes 5,868 violations were left, mostly
+  at pin access on M2 and M3; the layer adjustments now set move a third of
+  the lower layers' wire to M5 and M6 but cut the first pass's violations by
+  18% only, and cell padding in placement is the next measure (runs/12)
+- setup: `u_result_out.head_word` misses by up to 24 ps (runs/11); the
+  `rst_n` bound, which left out the mean clock arrival, is mended in the SDC
+  and not yet run through the tree
 - the SRAM clock pins, `u_ct`'s 65 ps after the mean register
 - everything that needs the routed database: the whole sign-off run,
   GDS and hand-off views, power, IR, DRC and LVS, the final-netlist runs of
