@@ -135,7 +135,7 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	@grep -E "^detail_route:" $(BUILD)/detail_route.log
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) --sections $(ROUTE_SECTIONS) ECO --files $(BUILD)/detail_route.odb constraints/func.sdc flow/eco.tcl
+	@$(STAMP) --sections $(ROUTE_SECTIONS) Placement ECO --files $(BUILD)/detail_route.odb constraints/func.sdc flow/eco.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.log
@@ -156,8 +156,16 @@ $(BUILD)/final.odb: $(BUILD)/final.stamp
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS     := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	sed 's|<lef-files>.*/\([^/]*\.lef\)</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/\1</lef-files>|' $< > $@
+# The DEF reader needs every cell's LEF, or it cannot place a flipped cell
+# (FS) on its row: the technology LEF, the three flavours and the macros,
+# by absolute path
+LYT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt Makefile
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LYT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+	@test $$(grep -o '<lef-files>' $@ | wc -l) -eq $(words $(LYT_LEFS))
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \

@@ -76,6 +76,7 @@ foreach inst $sram_macros {
   puts "cts: [$inst getName] clocked from [$leaf_net getName]"
 }
 
+set_cell_padding
 detailed_placement
 global_connect
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 
 read_db $build_dir/global_route.odb
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max

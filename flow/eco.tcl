@@ -92,6 +92,7 @@ if {$eco_hold_reroute && [sta::worst_slack -min] < 0} {
       lappend changed $inst
     }
   }
+  set_cell_padding
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

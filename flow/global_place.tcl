@@ -16,7 +16,9 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 global_placement \
   -timing_driven \
   -routability_driven \
-  -density $place_density
+  -density $place_density \
+  -pad_left $place_pad_global \
+  -pad_right $place_pad_global
 
 # Buffers from the timing-driven passes take their supplies
 global_connect

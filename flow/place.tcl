@@ -26,6 +26,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 
 # Legal placement
+set_cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -176,7 +176,36 @@ set cut_pitch_v8     0.114
 # LVT only until the tree; RVT is loaded for the port driver of the SDC
 set place_flavours   {L R}
 set place_corner     SS
-set place_density    0.62
+set place_density    0.70
+
+# Cell padding in sites on each side. The first detailed route left most of
+# its violations as M2 end-of-line keep-outs and shorts at the pins of
+# abutting cells, in register arrays that the tree, hold repair and clock
+# loads had brought to 85-88% local density (10 um bins). Global placement
+# spreads the padded cells, and every legalisation keeps the gap.
+set place_pad_global 1
+set place_pad_detail 1
+set place_pad_masters {}
+
+# Padding ahead of a legalisation: on every cell, or on the masters named
+proc set_cell_padding {} {
+  if {$::place_pad_masters eq {}} {
+    set_placement_padding -global -left $::place_pad_detail -right $::place_pad_detail
+  } else {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        foreach pattern $::place_pad_masters {
+          if {[string match $pattern [$master getName]]} {
+            lappend masters [$master getName]
+            break
+          }
+        }
+      }
+    }
+    set_placement_padding -masters $masters -left $::place_pad_detail -right $::place_pad_detail
+  }
+}
 set place_dont_use   {
   *_ASAP7_75t_R
   *xp*_ASAP7_75t_L      *x1p*_ASAP7_75t_L
@@ -266,7 +295,11 @@ set eco_hold_reroute 0
 # layers lose tracks to pin access, the M2 rails and the strap via stacks,
 # which the global router does not see, so they are held back most.
 set route_adjustment {M2 0.6 M3 0.55 M4 0.35 M5 0.1 M6 0.1 M7 0.1}
-set route_end_iteration 64
+# The detailed router's passes are capped so that a run ends within a
+# working session; violations left at the cap stay in its report. It runs
+# alone on the machine, at a pinned thread count of its own.
+set route_end_iteration 32
+set route_thread_count 12
 
 # Cells without logic, left out of the final netlist
 set physical_cells   {TAPCELL_ASAP7_75t_L DECAP* FILLER*}

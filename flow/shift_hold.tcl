@@ -19,6 +19,7 @@ unset_dont_use $hold_cells
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+set_cell_padding
 detailed_placement
 check_placement -verbose
 global_connect
