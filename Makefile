@@ -135,12 +135,15 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	@grep -E "^detail_route:" $(BUILD)/detail_route.log
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) --sections $(ROUTE_SECTIONS) Placement ECO --files $(BUILD)/detail_route.odb constraints/func.sdc flow/eco.tcl
+	@$(STAMP) --sections $(ROUTE_SECTIONS) Placement ECO --files $(BUILD)/detail_route.odb constraints/func.sdc \
+	  flow/eco.tcl flow/grid_vias.py
 
+# Timing repair, then the supply stacks' M6 pads cut to the kit's height
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.log
 	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log)
-	@grep -E "^eco:" $(BUILD)/eco.log
+	$(call run,$(ODB_PYTHON) flow/grid_vias.py $(BUILD)/eco.odb,$(BUILD)/eco.log)
+	@grep -E "^eco:|^grid_vias.py" $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/eco.odb constraints/func.sdc flow/finish.tcl
