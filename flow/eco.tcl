@@ -67,17 +67,49 @@ foreach inst [$block getInsts] {
 puts "eco: $swapped threshold swaps kept, $restored resizes taken back"
 
 # ----------------------------------------------------------------------------
-# Hold: buffers among locked cells, with their nets routed again
+# Hold buffers and the router's last violations
 # ----------------------------------------------------------------------------
 
-if {$eco_hold_reroute && [sta::worst_slack -min] < 0} {
+# Signal nets that the detailed router's report names in a violation. Their
+# wires are removed and routed again with the hold buffers' nets.
+proc marker_nets {block report} {
+  if {![file exists $report]} {
+    error "eco: the detailed router's report $report is missing"
+  }
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+set marker_nets [marker_nets $block $build_dir/detail_route_drc.rpt]
+set hold_repair [expr {$eco_hold_reroute && [sta::worst_slack -min] < 0}]
+puts "eco: [llength $marker_nets] nets in the router's violations, hold repair $hold_repair"
+
+if {$hold_repair || [llength $marker_nets] > 0} {
   set footprints [dict create]
   foreach inst [$block getInsts] {
     dict set footprints [$inst getName] [footprint [[$inst getMaster] getName]]
   }
 
   global_route -start_incremental
-  repair_timing -hold -hold_margin 0 -skip_buffer_removal
+  if {$hold_repair} {
+    repair_timing -hold -hold_margin 0 -skip_buffer_removal
+  }
 
   set locked {}
   set changed {}
@@ -92,25 +124,40 @@ if {$eco_hold_reroute && [sta::worst_slack -min] < 0} {
       lappend changed $inst
     }
   }
-  set_cell_padding
-  detailed_placement
+  if {[llength $changed] > 0} {
+    set_cell_padding
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 
-  # Every net on a new or resized cell is routed again
-  set destroyed 0
+  # Every net on a new or resized cell, and every net in a violation, is
+  # routed again. A pin of each is joined again so that the incremental
+  # global route takes the net up.
+  set nets [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
+    }
+  }
+  foreach name $marker_nets {
+    dict set nets $name [$block findNet $name]
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
     }
   }
   puts "eco: [llength $changed] cells added or resized, $destroyed wires removed"

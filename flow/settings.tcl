@@ -282,10 +282,11 @@ set power_layers     {M8 M9}
 # ----------------------------------------------------------------------------
 
 # Setup is repaired on the routed database by threshold swaps alone. Hold
-# repair places buffers and routes their nets again, which on this block
-# costs another pass of the detailed router (over half an hour at 8
-# threads), so it runs only where this is set.
-set eco_hold_reroute 0
+# repair places buffers among the locked cells and routes their nets again,
+# together with the nets that the detailed router left in a violation. The
+# extracted routed database of run 13 read -14.2 ps of hold at FF, so it is
+# on.
+set eco_hold_reroute 1
 
 # ----------------------------------------------------------------------------
 # Route and finish
