@@ -136,11 +136,14 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
 	@$(STAMP) --sections $(ROUTE_SECTIONS) Placement ECO --files $(BUILD)/detail_route.odb constraints/func.sdc \
-	  flow/eco.tcl flow/grid_vias.py
+	  flow/extract.tcl flow/eco.tcl flow/grid_vias.py
 
-# Timing repair, then the supply stacks' M6 pads cut to the kit's height
+# Extraction of the routed database in a session of its own, timing repair,
+# then the supply stacks' M6 pads cut to the kit's height
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.log
+	$(call run,EXTRACT_DB=$(BUILD)/detail_route.odb EXTRACT_SPEF=$(BUILD)/detail_route.spef \
+	  $(OPENROAD) flow/extract.tcl,$(BUILD)/eco.log)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log)
 	$(call run,$(ODB_PYTHON) flow/grid_vias.py $(BUILD)/eco.odb,$(BUILD)/eco.log)
 	@grep -E "^eco:|^grid_vias.py" $(BUILD)/eco.log

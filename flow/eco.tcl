@@ -16,17 +16,11 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, read once for each corner
-define_process_corner -ext_model_index 0 X
-proc annotate {build_dir platform_dir corners} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco.spef
-  }
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/extract.tcl), read once for each corner
+foreach corner $cts_corners {
+  read_spef -corner $corner $build_dir/detail_route.spef
 }
-
-annotate $build_dir $platform_dir $cts_corners
 puts "eco: before, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
   worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
@@ -169,10 +163,15 @@ if {$hold_repair || [llength $marker_nets] > 0} {
     -droute_end_iter $route_end_iteration \
     -verbose 1
   puts "eco: [detailed_route_num_drvs] routing violations"
-  annotate $build_dir $platform_dir $cts_corners
 }
 
 write_db $build_dir/eco.odb
 
-puts "eco: after, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
-  worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+# With wires routed again the parasitics read above are stale: the finish
+# stage reports the extracted timing of the result
+if {$hold_repair || [llength $marker_nets] > 0} {
+  puts "eco: after, timing on the finish stage's extraction"
+} else {
+  puts "eco: after, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
+    worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+}
