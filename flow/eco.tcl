@@ -91,8 +91,12 @@ proc marker_nets {block report} {
 }
 
 set marker_nets [marker_nets $block $build_dir/detail_route_drc.rpt]
-set hold_repair [expr {$eco_hold_reroute && [sta::worst_slack -min] < 0}]
-puts "eco: [llength $marker_nets] nets in the router's violations, hold repair $hold_repair"
+set hold_repair [expr {$eco_reroute && [sta::worst_slack -min] < 0}]
+puts "eco: [llength $marker_nets] nets in the router's violations, hold repair $hold_repair,\
+  routing again $eco_reroute"
+if {!$eco_reroute} {
+  set marker_nets {}
+}
 
 if {$hold_repair || [llength $marker_nets] > 0} {
   set footprints [dict create]

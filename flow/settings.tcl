@@ -283,10 +283,12 @@ set power_layers     {M8 M9}
 
 # Setup is repaired on the routed database by threshold swaps alone. Hold
 # repair places buffers among the locked cells and routes their nets again,
-# together with the nets that the detailed router left in a violation. The
-# extracted routed database of run 13 read -14.2 ps of hold at FF, so it is
-# on.
-set eco_hold_reroute 1
+# together with the nets that the detailed router left in a violation. In
+# run 13 that route stopped 24 min in with DRT-1231 (a scan-enable pin of an
+# untouched register without an access point), so the step is off until the
+# stage also removes such nets' wires; hold and the router's last violation
+# are then left as they are.
+set eco_reroute 0
 
 # ----------------------------------------------------------------------------
 # Route and finish
