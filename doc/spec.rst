@@ -1194,9 +1194,11 @@ its own static drop from the M9 straps to the cell rails. The boundary is
 thus the same surface for both levels, and the block is fed over its whole
 area instead of from its edges. The drop is computed at the power of the
 workload run of the testbench, with each SRAM counted at 1.5 mW (7.5 mW for
-the five). Power and IR drop have not been measured yet, because no routed
-database exists, and both will be estimates because the SRAM figure is not
-from a characterized view.
+the five). On the routed database of run 13 sign-off read 101.5 mW at TT
+for the workload and a static drop of 8.3 mV on VSS (1.19% of the TT
+corner's 0.7 V, 1.32% of 0.63 V) and 4.7 mV on VDD (0.67%), with the
+block fed over its 22 M9 pin shapes of each net. Both are estimates,
+because the SRAM figure is not from a characterized view.
 
 10. Vt plan
 ===========

@@ -117,3 +117,77 @@ database:
   ``flow/grid_vias.py`` (ECO stage, ``e0aa01c``) rebuilds them with eight
   rows; the deck's M6 width rules then found none of the 224 markers on the
   whole trial GDS.
+
+5. ECO, finish and hand-off views
+=================================
+
+``make eco`` (commit ``52917c2``, routing again off): the extracted routed
+database reads +4.6 ps setup and -14.2 ps hold; no threshold swap was
+needed; ``grid_vias.py`` rebuilt 448 via arrays and 224 M6 rectangles.
+``make views`` then built the final database (fill and decap), GDS,
+abstract LEF, netlist, SPEF, both SDCs and a Liberty view for SS, TT and FF,
+each corner in a session of its own. The finish stage's extracted timing:
+setup +4.6 ps, hold -15.0 ps (both corners loaded in one session; sign-off
+reads -14.2 ps with one corner at a time).
+
+6. Whole sign-off run
+=====================
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` on commit
+``52917c2``. The first run was judged against the old pending list, whose
+rows for checks that now pass count as failures ("nothing fails under the
+pending row"); its verdict line::
+
+    SIGNOFF FAIL sighet_txs (not signed off): 7 passed; failed: gatesim, equiv,
+    structure, crossings, placement, macros, grid, antenna, power, ir, drc, lvs,
+    corners, parasitics, clocks, sdc, constrained, exceptions, faults, record;
+    open: rtl, routing, slack, electrical
+
+Every check listed as failed there failed only on its pending row, and
+those rows are removed. What is left open:
+
+- slack: hold -14.2 ps at FF, 13 endpoints, the worst the SRAM data input
+  ``u_lb1.u_macro/wd_in[17]``, -3.6 ps at SS and -0.4 ps at TT from ``scan_in[4]``; setup
+  +4.6 ps at SS, +135.5 ps at TT, +184.6 ps at FF.
+- electrical: 61 pins over the 0.32 ns slew limit at SS (0.3263 ns), the
+  loads of the placement copy ``reset_block_in_reg_copy2``.
+- routing: the router's one M3 spacing marker (``net16259`` against VSS).
+- rtl: 5,760 RTL and 6,838 netlist registers without a partner, then
+  10,992 next states and ``bi_ready`` reported as different; equiv and
+  gatesim pass on the same netlist.
+
+Figures of the run (report.json):
+
+===============================  ==========================================
+Figure                           Value
+===============================  ==========================================
+placed cells                     145,857 (utilization 59.6%)
+cell area                        21,880.5 um2
+wire                             893,986 um, 1,440,247 vias
+power (TT, workload)             101.5 mW: clock 27.2, sequential 30.6,
+                                 combinational 19.5, macros 24.2,
+                                 leakage 0.84
+static IR drop                   1.19% (8.3 mV) on VSS, 0.67% on VDD
+drc                              0 judged markers (96 of 480 windows);
+                                 71,280 in rules that stock blocks break
+clock arrival, clk               355.7 ps at SS, skew 75.0 ps
+port-register skew               28.8 ps worst
+clock slew                       49.3 ps
+===============================  ==========================================
+
+The project's own checks (``make own-checks``, same run) all passed on the
+final database and netlist: SLVT share 0.41%, four-state reset, scan flush
+of 16 chains (23,961 flops), leaf turnaround 102 cycles and pass-through
+latency 2 cycles on the RTL and the final netlist, port registers within
+30 ps of the mean arrival at SS and FF, floorplan and fanout.
+
+The second whole run, against the new pending list, is recorded in
+``runs/signoff.csv`` and in section 7.
+
+7. Not checked
+==============
+
+``make signoff`` was run in the working checkout on the databases built
+stage by stage in this run; a rebuild from a clean checkout to GDS has not
+been run end to end. Hold repair and the slew and marker fixes on the
+routed database wait on an ECO route that survives DRT-1231.

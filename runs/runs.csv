@@ -15,3 +15,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 12_first_detail_route,detail_route,,,,,5868,,,stopped in pass 3; 43346 violations after pass 0; 42 GB
 12_first_detail_route,global_route_B,-26.6,-2699,-37.8,0,,,,adjustments 0.6 0.55 0.35 0.1; M2 demand -37%
 12_first_detail_route,detail_route_B,,,,,35385,,,first pass only; stopped
+13_padded_route,cts_trial_A,7.8,0,0.9,,,,150652,padding 1 site GP and DP; padded density 0.70; peak bin 0.82
+13_padded_route,cts_trial_B,8.5,0,8.3,,,,151352,registers padded; density 0.56; GR overflow needed extra iterations; dropped
+13_padded_route,global_route,-26.1,-937.4,-6.0,0,,,,trial A; 1169250 um
+13_padded_route,detail_route,,,,,1,,,28 passes; 1 h 45 min at 12 threads; 47.7 GB peak
+13_padded_route,signoff,4.6,0,-14.2,,1,21880,145857,whole run; open: slack hold; electrical slew; routing 1 marker; rtl

@@ -19,31 +19,34 @@ measured so far. The RTL is frozen at commit `926cf76`.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 841.7 ps, slack >= 0 | -22.6 ps after the tree and repair; -27.5 ps at global route | `make cts`, `make global_route`, runs/11 | `687060c` |
-| Hold at SS and FF | slack >= 0 | +9.6 ps after the tree; -8.7 ps at global route | runs/11 | `687060c` |
-| APB clock | 10 ns | met with over 5 ns of slack after the tree | runs/11 | `687060c` |
+| Core clock, setup at SS, 0.63 V, 100 C | 841.7 ps, slack >= 0 | +4.6 ps on the extracted routed database (+135.5 ps TT, +184.6 ps FF) | `make signoff`, runs/13 | `52917c2` |
+| Hold at SS, TT and FF | slack >= 0 | -14.2 ps at FF (13 endpoints, SRAM data inputs), -3.6 ps at SS and -0.4 ps at TT (scan_in[4]); open | `make signoff`, runs/13 | `52917c2` |
+| APB clock | 10 ns | met at every corner | `make signoff`, runs/13 | `52917c2` |
 | Block period | <= 576 cycles | 574 cycles in steady state | bench `test=workload seed=1` | `926cf76` |
-| Leaf turnaround | <= 104 cycles at four lanes | 102 cycles, on the schedule, the RTL and the synthesized netlist | `model/schedule.py`, `tests/latency/run.sh` | `926cf76` |
-| Pass-through latency | exactly 2 cycles | 2 cycles on the RTL and the synthesized netlist | `tests/latency/run.sh`; bench, every cycle | `926cf76` |
-| Cells | about 50,000 (estimate) | 124,074 synthesized; 150,205 instances after the tree | runs/11 | `926cf76` |
-| Outline | 1.2:1 at 53% | 232.416 x 194.400 um core, 52.84% | `make ci`, `check_floorplan` | `960a92c` |
-| Scan | 16 chains, clk chains within one flop | 15 chains of 1,570 to 1,571 flops on clk, 410 on apb_pclk | `make ci`, `check_floorplan` | `960a92c` |
-| Port budgets | 300, 420 and 460 ps, 4 ns on APB | in the SDC; `signoff --early` passes | `make ci` | `960a92c` |
-| Port-register skew | <= 30 ps from the mean | not measured on the frozen RTL's tree; the old RTL's tree had the pass-through stage 1 up to 43 ps early before gate balancing (runs/10) | | |
-| Fanout | <= 32 loads a flop | worst 28 after placement | `make ci`, `check_fanout` | `960a92c` |
-| SLVT share | <= 32% of cells | 2.74% on the old RTL's tree; not measured on the frozen RTL | `check_vt`, runs/10 | `e12bf24` |
-| Static IR drop | <= 2% per rail | not measured (no routed database) | | |
-| DRC and LVS | no error beyond a stock block's | not measured (no GDS) | | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `make ci` | `960a92c` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make ci` | `960a92c` |
+| Leaf turnaround | <= 104 cycles at four lanes | 102 cycles, on the schedule, the RTL and the final netlist | `tests/latency/run.sh`, runs/13 | `52917c2` |
+| Pass-through latency | exactly 2 cycles | 2 cycles on the RTL and the final netlist | `tests/latency/run.sh`, runs/13 | `52917c2` |
+| Cells | about 50,000 (estimate) | 124,069 synthesized; 145,857 placed cells in the final layout | runs/13 | `52917c2` |
+| Outline | 1.2:1 at 53% | 232.416 x 194.400 um core, 52.84%; 59.6% in the final layout | `check_floorplan`, runs/13 | `52917c2` |
+| Scan | 16 chains, clk chains within one flop | 15 chains of 1,570 to 1,571 flops on clk, 410 on apb_pclk; all 16 flushed on the final netlist | `check_floorplan`, `check-scan`, runs/13 | `52917c2` |
+| Port budgets | 300, 420 and 460 ps, 4 ns on APB | in the SDC; sdc, constrained and exceptions pass | `make signoff`, runs/13 | `52917c2` |
+| Port-register skew | <= 30 ps from the mean | 28.8 ps worst (bi_* at SS); no port register beyond 30 ps at SS or FF | `report-clock`, runs/13 | `52917c2` |
+| Fanout | <= 32 loads a flop | worst 28 after placement | `check_fanout` | `52917c2` |
+| SLVT share | <= 32% of cells | 0.41% of the final layout's cells | `check-vt`, runs/13 | `52917c2` |
+| Static IR drop | <= 2% per rail | 1.19% (8.3 mV) on VSS, 0.67% on VDD, at 101.5 mW (TT, workload) | `make signoff`, runs/13 | `52917c2` |
+| DRC and LVS | no error beyond a stock block's | drc 0 judged markers (96 of 480 windows), lvs passes | `make signoff`, runs/13 | `52917c2` |
+| Routing | no router marker | 1 M3 spacing marker (net16259 against VSS); open | `make signoff`, runs/13 | `52917c2` |
+| Slew | Liberty's 0.32 ns | 61 pins at 0.3263 ns at SS (one unbuffered copy); open | `make signoff`, runs/13 | `52917c2` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `make ci`, `make signoff` | `52917c2` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make ci`, `make signoff` | `52917c2` |
 
 ## Status
 
-The block is not signed off. The frozen RTL runs through synthesis,
-placement with register replication, the clock tree and global routing, and
-`make ci` passes on it. The first detailed route did not converge within
-its session (5,868 violations after three passes, runs/12), so no routed
-database, GDS or whole sign-off run exists yet.
+The block is not signed off. The frozen RTL runs through every stage to a
+routed database, GDS and hand-off views, and the whole sign-off run in both
+modes at every corner leaves four checks open (runs/13, commit `52917c2`):
+slack (hold), electrical (slew of one net), routing (one marker) and rtl
+(register matching against the RTL). All other checks pass, as do the
+project's own checks on the final database and netlist.
 
 RTL freeze: the RTL, the schedule package and the depths are frozen at
 commit `926cf76`, with the outline below. Later changes to them are made
@@ -57,27 +60,33 @@ as ECOs on the frozen database.
 Closed:
 
 - the block period (574 cycles) and the leaf turnaround (102 cycles) with
-  the deeper pipelines that timing needed (review row R16)
+  the deeper pipelines that timing needed (review row R16), on the final
+  netlist too
 - the outline, macro and pin placement, the 16 balanced scan chains and the
   fanout target after placement
-- the bench, coverage and the mutation bars; equivalence, gate simulation,
-  structure and crossings on the placed netlist of the frozen RTL (runs/11)
+- detailed routing to one marker in 28 passes, with cell padding in
+  placement (runs/13)
+- setup at every corner, IR drop, power, DRC, LVS, the grid, macros,
+  placement, parasitics, clocks and the port-register skew on the routed
+  database; gatesim, equiv, structure and crossings on the final netlist
+- the bench, coverage and the mutation bars
 - the project's own checks, each seen to fail on a planted fault: four-state
   reset, scan flush, latency, fanout, SLVT share and clock arrivals
 
 Open, each listed in `signoff/pending`:
 
-- detailed routing: after three passes 5,868 violations were left, mostly
-  at pin access on M2 and M3; the layer adjustments now set move a third of
-  the lower layers' wire to M5 and M6 but cut the first pass's violations by
-  18% only, and cell padding in placement is the next measure (runs/12)
-- setup: `u_result_out.head_word` misses by up to 24 ps (runs/11); the
-  `rst_n` bound, which left out the mean clock arrival, is mended in the SDC
-  and not yet run through the tree
-- the SRAM clock pins, `u_ct`'s 65 ps after the mean register
-- everything that needs the routed database: the whole sign-off run,
-  GDS and hand-off views, power, IR, DRC and LVS, the final-netlist runs of
-  the own checks
+- hold: -14.2 ps at FF on SRAM data inputs and -3.6 ps at SS from
+  `scan_in[4]`. The ECO stage's hold repair routes its buffers again, and
+  that route stopped with DRT-1231 on an untouched register's pin, so it is
+  off (`eco_reroute` in `flow/settings.tcl`)
+- slew: the placement copy `reset_block_in_reg_copy2` drives 18 loads
+  unbuffered at 0.3263 ns (limit 0.32 ns); its buffer needs the same ECO
+  route
+- routing: the router's last M3 spacing marker, which the same ECO route
+  would take up
+- rtl: 5,760 RTL registers find no partner in the final netlist, whose
+  synthesis leaves some flops unnamed; equiv and gatesim pass
+- `make signoff` has not yet been run end to end from a clean checkout
 - mutant 101 (RESYNC_DROPS carry), which needs a run longer than the
   bench's time budget (doc/verification.rst, section 7)
 
@@ -96,8 +105,9 @@ installed (`$FLOW_HOME`, `/opt/orfs/flow` by default).
 | KLayout | 0.30.8 | GDS and layout picture |
 | python3 | 3.11, with numpy | reference model, schedule, vectors, flow scripts |
 
-Detailed routing of the block takes about 42 GB at 8 threads, so a machine
-with 48 GB needs swap space for it.
+Detailed routing of the block takes up to 47.7 GB at 12 threads (1 h 45 min,
+runs/13), so a machine with 48 GB needs swap space for it. The GDS is
+streamed with every cell and macro LEF named in the layer technology.
 
 ## Test
 
