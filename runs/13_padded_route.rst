@@ -181,8 +181,14 @@ of 16 chains (23,961 flops), leaf turnaround 102 cycles and pass-through
 latency 2 cycles on the RTL and the final netlist, port registers within
 30 ps of the mean arrival at SS and FF, floorplan and fanout.
 
-The second whole run, against the new pending list, is recorded in
-``runs/signoff.csv`` and in section 7.
+The second whole run (same command and commit, against the new pending
+list, 53 min) gave the verdict of this pass, recorded in
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN sighet_txs (not signed off): 25 passed; open: rtl, routing,
+    slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures equal the first run's.
 
 7. Not checked
 ==============

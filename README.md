@@ -45,8 +45,9 @@ The block is not signed off. The frozen RTL runs through every stage to a
 routed database, GDS and hand-off views, and the whole sign-off run in both
 modes at every corner leaves four checks open (runs/13, commit `52917c2`):
 slack (hold), electrical (slew of one net), routing (one marker) and rtl
-(register matching against the RTL). All other checks pass, as do the
-project's own checks on the final database and netlist.
+(register matching against the RTL): `SIGNOFF OPEN sighet_txs (not signed
+off): 25 passed; open: rtl, routing, slack, electrical`. All other checks
+pass, as do the project's own checks on the final database and netlist.
 
 RTL freeze: the RTL, the schedule package and the depths are frozen at
 commit `926cf76`, with the outline below. Later changes to them are made
