@@ -144,7 +144,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.log
 	$(call run,EXTRACT_DB=$(BUILD)/detail_route.odb EXTRACT_SPEF=$(BUILD)/detail_route.spef \
 	  $(OPENROAD) flow/extract.tcl,$(BUILD)/eco.log)
-	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log)
+	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log) || \
+	  { echo "eco: the route stopped in every attempt, the stage runs again without routing" | tee -a $(BUILD)/eco.log; \
+	    ECO_REROUTE=0 $(OPENROAD) flow/eco.tcl >> $(BUILD)/eco.log 2>&1 || { tail -n 30 $(BUILD)/eco.log; exit 1; }; }
 	$(call run,$(ODB_PYTHON) flow/grid_vias.py $(BUILD)/eco.odb,$(BUILD)/eco.log)
 	@grep -E "^eco:|^grid_vias.py" $(BUILD)/eco.log
 

@@ -162,8 +162,9 @@ detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew -setup -digits 1
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+add_hold_margins constraints/func.sdc
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -162,10 +162,42 @@ if {$hold_repair || [llength $marker_nets] > 0} {
 
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
   global_connect
-  detailed_route \
-    -output_drc $build_dir/eco_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
+
+  # The router can stop with DRT-1231 on a pin of an untouched net next to
+  # the new cells. That net's wires are removed too and the route is run
+  # once more.
+  set routed 0
+  for {set attempt 1} {$attempt <= $eco_route_attempts && !$routed} {incr attempt} {
+    if {![catch {
+      detailed_route \
+        -output_drc $build_dir/eco_drc.rpt \
+        -droute_end_iter $route_end_iteration \
+        -verbose 1
+    } message]} {
+      set routed 1
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      set log [open $build_dir/eco.log]
+      set text [read $log]
+      close $log
+      if {![regexp {.*Pin (\S+) does not have access point} $text -> pin]} {
+        error "eco: detailed route stopped: $message"
+      }
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: detailed route stopped on $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: route attempt $attempt stopped on $pin, wires of [$net getName] removed"
+  }
+  if {!$routed} {
+    error "eco: detailed route stopped in each of $eco_route_attempts attempts"
+  }
   puts "eco: [detailed_route_num_drvs] routing violations"
 }
 

@@ -21,7 +21,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1.0 */[join $tie_low_cell /]
 repair_tie_fanout -separation 1.0 */[join $tie_high_cell /]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 

@@ -268,6 +268,63 @@ set gate_delay_step  22.0
 set setup_margin     10.0
 set hold_margin      10.0
 
+# Routing took up to 24 ps of hold from the SRAM data inputs at FF, and 14 ps
+# from the first scan flops at SS, against the tree stage's estimate (run 13).
+# Their capture clock pins get this much more hold uncertainty in repair.
+set macro_hold_extra 25.0
+set scan_hold_extra  15.0
+
+proc add_hold_margins {sdc} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> uncertainty]} {
+    error "add_hold_margins: no hold uncertainty in $sdc"
+  }
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins [get_pins [$inst getName]/clk]
+    }
+  }
+  set scan_pins {}
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  if {[llength $macro_pins] == 0 || [llength $scan_pins] == 0} {
+    error "add_hold_margins: [llength $macro_pins] macro and [llength $scan_pins] scan clock pins"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $::macro_hold_extra}] $macro_pins
+  set_clock_uncertainty -hold [expr {$uncertainty + $::scan_hold_extra}] $scan_pins
+  puts "add_hold_margins: [llength $macro_pins] macro and [llength $scan_pins] scan clock pins"
+}
+
+# Slew repair aims this far (percent) under the Liberty limit, since
+# extracted slews of unbuffered placement copies came out up to 2% over it
+set slew_margin      15
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -283,12 +340,16 @@ set power_layers     {M8 M9}
 
 # Setup is repaired on the routed database by threshold swaps alone. Hold
 # repair places buffers among the locked cells and routes their nets again,
-# together with the nets that the detailed router left in a violation. In
-# run 13 that route stopped 24 min in with DRT-1231 (a scan-enable pin of an
-# untouched register without an access point), so the step is off until the
-# stage also removes such nets' wires; hold and the router's last violation
-# are then left as they are.
-set eco_reroute 0
+# together with the nets that the detailed router left in a violation. Such
+# a route stopped in run 13 with DRT-1231 on an untouched pin, so each stop
+# of that kind costs that pin's net its wires and one more attempt. The make
+# rule runs the stage once more without routing (ECO_REROUTE=0) when every
+# attempt stops.
+set eco_reroute 1
+if {[info exists ::env(ECO_REROUTE)]} {
+  set eco_reroute $::env(ECO_REROUTE)
+}
+set eco_route_attempts 2
 
 # ----------------------------------------------------------------------------
 # Route and finish

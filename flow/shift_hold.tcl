@@ -18,6 +18,7 @@ set_dont_use $cts_dont_use
 unset_dont_use $hold_cells
 
 estimate_parasitics -placement
+add_hold_margins constraints/shift.sdc
 repair_timing -hold -hold_margin $hold_margin
 set_cell_padding
 detailed_placement

@@ -24,8 +24,9 @@ flatten
 opt_clean
 
 # Arrays of registers become flops now, one cell a bit. Reads past the end of
-# an array that is not a power of two in size return zero.
-memory -nomap
+# an array that is not a power of two in size return zero. Words stay apart
+# (no widening), so each flop keeps the RTL's name of its word and bit.
+memory -nomap -nowiden
 memory_map
 setundef -undriven -zero
 opt_clean
