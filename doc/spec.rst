@@ -1144,10 +1144,17 @@ gated groups            a clock gate whose group arrives earlier than the mean
 constraints             ``constraints/func.sdc`` read again with the tree
                         marked as built, so that the port delays count from the
                         mean arrival
-repair, functional      electrical repair, then setup and hold at SS and FF
+repair, functional      electrical repair to 15% under the slew limit, then
+                        setup and hold at SS and FF
 repair, shift           hold at SS and FF with ``constraints/shift.sdc`` in a
                         session of its own, for the scan paths
 ======================  =========================================================
+
+Both hold repairs give the SRAM clock pins 25 ps and the clock pins of the
+first flop of each scan chain 15 ps of hold uncertainty above the SDC's 8 ps.
+On the routed database of run 13 the SRAM data inputs had lost up to 24 ps
+of hold at FF against the estimate after the tree, and ``scan_in[4]`` 14 ps
+at SS. The extra uncertainty exists only in these repair sessions.
 
 The tree builder places the macros on a tree of their own and balances the
 clock gates as sinks, so both corrections are needed. On the first tree the
