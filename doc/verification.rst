@@ -239,10 +239,12 @@ do not wrap in any run.
 =================
 
 The mutation check of the sign-off (``signoff run signoff/sighet_txs.toml
---only design,bench,mutants -j 6``) with the runs of section 3 catches 28 of
-30 mutants drawn over all modules and 16 of 20 drawn in control logic, against
-bars of 26 and 14. The survivors and their status are given in the table
-below.
+--only design,bench,mutants -j 4``) uses the runs of section 3 and the
+counter bench of section 7.1. Together they catch 28 of 30 mutants drawn over
+all modules and 17 of 20 drawn in control logic, against bars of 26 and 14.
+The runs of section 3 alone catch 28 and 16, and only they count at a
+release, where the sign-off leaves an extra bench out. The survivors and
+their status are given in the table below.
 
 ======  ====================================  ======================================  =============================================
 Mutant  Place                                 Change                                  Status
@@ -264,22 +266,52 @@ Mutant  Place                                 Change                            
                                                                                       column pass; from power-up a stray beat only
                                                                                       reaches registers that the next block start
                                                                                       clears and a cost-table slot not yet written
-101     ``txs_block_in.sv:164``,              the carry flag of RESYNC_DROPS is       open: RESYNC_DROPS reads 0x0001_FFFF instead
-        ``count_full``                        loaded between drops instead of at      of 0x0000_FFFF after 65,535 drops, and the
-                                              each drop, so bits 31:16 step one drop  590,000 cycles of such a run take 25 to 29 s,
-                                              early                                   which the 40 s budget of all runs leaves no
-                                                                                      room for
 102     ``txs_decide.sv:403``,                the write enable of one row part of     not observable: it can write only in the first
         ``block_write``                       8x8 reconstruction buffer 1 also acts   reset cycle, while ``s1_valid`` is still high,
                                               during reset                            into a buffer that every 8x8 candidate writes
                                                                                       whole before its verdict
 ======  ====================================  ======================================  =============================================
 
-Mutant 101 was caught by an eleventh run that sent 65,536 dropped blocks and
-read the counters after 65,535 and 65,536 of them (``APB read of 01c returned
-0001ffff, expected 0000ffff``), which raised the control figure to 17 of 20.
-That run took 28.6 s of the 45 s that all runs then took together, so it was
-removed and the mutant stays open.
+7.1 Counter bench
+-----------------
+
+Mutant 101 (``txs_block_in.sv:164``, ``count_full``) loads the carry flag of
+RESYNC_DROPS between drops instead of at each drop, so bits 31:16 step one
+drop early and RESYNC_DROPS reads 0x0001_FFFF instead of 0x0000_FFFF after
+65,535 drops. A dropped block is nine beats and the port takes one beat a
+cycle, so no input shows the mutant in fewer than 589,815 cycles. A run of
+the main bench with 65,536 dropped blocks caught it but took 28.6 s, more
+than half of the 45 s of all runs then, and was removed.
+
+The counter bench ``txs_counters_tb`` (``tb/txs_counters_tb.sv``) catches it
+outside the runs of section 3. It sends 65,536 dropped blocks back to back,
+then 65,536 orphan rows and 65,537 headers in a row, and reads BLOCKS and the
+three protocol counters over APB after 65,535 and after 65,536 events of each
+kind, so that each counter crosses the carry into bits 31:16. A block at a
+restart point then ends the run, and the fields of its decision word are
+checked against its header. The mutant fails the first read
+(``RESYNC_DROPS read 0001ffff (pslverr 0), expected 0000ffff``).
+
+The bench is listed under ``[[extra_bench]]`` in the sign-off configuration.
+Its run takes 724,000 cycles, and the gate simulations repeat every run of
+section 3 on both netlists from four starts, so it is not among them. It
+drives the port from one clocked process and uses constant delays only,
+which makes a cycle about a quarter cheaper in Verilator than in the main
+bench. The processor times of both benches are given in the table below. They
+were measured on a shared machine, whose load moves them by up to half.
+
+==============================  ==============================  ==============================
+Measurement                     Runs of section 3               Counter bench
+==============================  ==============================  ==============================
+RTL                             16.2 s for all ten runs, in     19.1 to 31.8 s, run alone
+                                the bench check
+mutants check, Yosys netlist    12.7 s for all ten runs         8.2 to 9.5 s
+coverage check                  30.3 s for all ten runs         46.7 s
+==============================  ==============================  ==============================
+
+With the counter bench, the whole mutants check took 647 s against 591 s
+without it, and the coverage check 154 s against 90 s. The coverage rises
+from 99.8% to 99.9% of lines and from 99.7% to 99.9% of branches.
 
 8. Netlist simulations
 ======================

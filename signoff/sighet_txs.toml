@@ -32,6 +32,16 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte address bits are not decoded; a transfer is decoded in its setup phase and completed by the slave's own state, so apb_penable is not needed"
 
+# Counter bench
+# Each protocol counter is taken across the carry into bits 31:16, which needs
+# over 700,000 cycles. The bench stands apart from the runs of design.json,
+# which the gate simulations repeat on both netlists, and counts for coverage
+# and mutants.
+[[extra_bench]]
+top      = "txs_counters_tb"
+files    = ["tb/txs_counters_tb.sv"]
+plusargs = ["+seed=11"]
+
 # Macros
 [[macro]]
 name = "fakeram_256x128"
