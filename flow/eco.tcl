@@ -25,7 +25,7 @@ puts "eco: before, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
   worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
 # ----------------------------------------------------------------------------
-# Setup: threshold swaps within each cell's footprint
+# Setup and slew
 # ----------------------------------------------------------------------------
 
 # A cell's layout without its threshold flavour
@@ -34,18 +34,34 @@ proc footprint {master} {
   return $base
 }
 
-# A swap between flavours keeps every pin shape, so the wires stay as
-# routed. Any other resize is taken back.
 set masters [dict create]
+set footprints [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  dict set masters [$inst getName] $master
+  dict set footprints [$inst getName] [footprint $master]
 }
-repair_timing -setup -setup_margin 0 -match_cell_footprint \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+
+# With routing again, repair may buffer and resize, and the changed cells'
+# nets are routed below. Without it, only swaps between flavours stay, since
+# they keep every pin shape and so the wires as routed.
+if {$eco_reroute} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 \
+    -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+} else {
+  repair_timing -setup -setup_margin 0 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+}
 set swapped 0
+set resized 0
 set restored 0
 set database [ord::get_db]
 foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    continue
+  }
   set before [dict get $masters [$inst getName]]
   set after [[$inst getMaster] getName]
   if {$before eq $after} {
@@ -53,12 +69,17 @@ foreach inst [$block getInsts] {
   }
   if {[footprint $before] eq [footprint $after]} {
     incr swapped
+  } elseif {$eco_reroute} {
+    incr resized
   } else {
     $inst swapMaster [$database findMaster $before]
     incr restored
   }
 }
-puts "eco: $swapped threshold swaps kept, $restored resizes taken back"
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco: $swapped threshold swaps, $resized resizes, $added cells added, $restored resizes taken back"
+puts "eco: after setup repair, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+set setup_changes [expr {$resized + $added}]
 
 # ----------------------------------------------------------------------------
 # Hold buffers and the router's last violations
@@ -98,13 +119,7 @@ if {!$eco_reroute} {
   set marker_nets {}
 }
 
-if {$hold_repair || [llength $marker_nets] > 0} {
-  set footprints [dict create]
-  foreach inst [$block getInsts] {
-    dict set footprints [$inst getName] [footprint [[$inst getMaster] getName]]
-  }
-
-  global_route -start_incremental
+if {$hold_repair || $setup_changes > 0 || [llength $marker_nets] > 0} {
   if {$hold_repair} {
     repair_timing -hold -hold_margin 0 -skip_buffer_removal
   }
@@ -164,8 +179,8 @@ if {$hold_repair || [llength $marker_nets] > 0} {
   global_connect
 
   # The router can stop with DRT-1231 on a pin of an untouched net next to
-  # the new cells. That net's wires are removed too and the route is run
-  # once more.
+  # the new cells. The wires of every net on that pin's cell are removed too
+  # and the route is run once more.
   set routed 0
   for {set attempt 1} {$attempt <= $eco_route_attempts && !$routed} {incr attempt} {
     if {![catch {
@@ -189,23 +204,29 @@ if {$hold_repair || [llength $marker_nets] > 0} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: detailed route stopped on $pin, which has no net"
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set names {}
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend names [$net getName]
+      }
     }
-    puts "eco: route attempt $attempt stopped on $pin, wires of [$net getName] removed"
+    puts "eco: route attempt $attempt stopped on $pin, wires of [join $names {, }] removed"
   }
   if {!$routed} {
     error "eco: detailed route stopped in each of $eco_route_attempts attempts"
   }
   puts "eco: [detailed_route_num_drvs] routing violations"
+} elseif {$eco_reroute} {
+  global_route -end_incremental
 }
 
 write_db $build_dir/eco.odb
 
 # With wires routed again the parasitics read above are stale: the finish
 # stage reports the extracted timing of the result
-if {$hold_repair || [llength $marker_nets] > 0} {
+if {$hold_repair || $setup_changes > 0 || [llength $marker_nets] > 0} {
   puts "eco: after, timing on the finish stage's extraction"
 } else {
   puts "eco: after, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
