@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. 14_clean_rebuild.rst : register names, repair margins and a clean rebuild
+.. ===========================================================================
+
+##################################################################
+Run 14: register names, repair margins and a rebuild from a clean checkout
+##################################################################
+
+1. Cause
+========
+
+Run 13 left four checks open: rtl, slack (hold), electrical (slew) and
+routing (one marker). Its reports gave these causes:
+
+- rtl. Every RTL register without a partner in the final netlist was a word
+  of a register array (``u_inv_txfm.rounded4[1][15]`` and 5,759 more). The
+  synthesis script ran ``memory -nomap``, whose ``opt_mem_widen`` step joins
+  the words of an array that is written whole into one wide word, so that
+  ``rounded4[1][15]`` became ``rounded4[0][32]``. The check then matched
+  such flops by name to the wrong bits and reported 10,992 next states as
+  different.
+- hold. The SRAM data inputs lost up to 24 ps of hold at FF from the tree
+  stage's estimate to the extracted routed database, and the first flop of
+  scan chain 4 lost 14 ps at SS.
+- slew. A placement copy driving 18 loads was under the limit on placement
+  parasitics and 2% over it once extracted.
+- routing and hold repair on the routed database. The ECO route that would
+  take up the marker and the hold buffers stopped with DRT-1231 on a pin of
+  an untouched register.
+
+2. Changes
+==========
+
+=====================================  ==========================================
+Change                                 Commit
+=====================================  ==========================================
+``memory -nomap -nowiden``: the words  ``44685b3``
+of register arrays stay apart, so
+every flop keeps its RTL name
+25 ps more hold uncertainty on the     ``44685b3``
+SRAM clock pins and 15 ps on the
+first flop of each chain, in both
+hold repairs after the tree
+``repair_design -slew_margin 15``      ``44685b3``
+at placement and after the tree
+ECO: one more route attempt after      ``44685b3``, ``a1175d6``
+DRT-1231, with the wires of every net
+on that pin's cell removed; the stage
+runs again without routing when both
+attempts stop
+ECO with routing on: setup repair may  ``a1175d6``
+buffer and resize, and electrical
+repair runs, on the extracted routed
+database
+=====================================  ==========================================
+
+Before mapping, the new synthesis leaves 46 of the 5,760 names unmatched
+(registers that are constant or merged), against 5,760 before. Cells after
+synthesis: 123,530 (run 13: 124,069).
+
+3. Rebuild
+==========
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ``44685b3`` with an empty build folder. The ECO stage's script was
+changed (``a1175d6``) while the detailed router ran, and the clone was
+brought to that commit before the stage started. The stages before it have
+the same inputs at both commits, which their stamps confirm.
+
+======================  ============  ============  ===========  ==========
+Stage                   setup (ps)    TNS (ps)      hold (ps)    instances
+======================  ============  ============  ===========  ==========
+place (ideal clocks)    -154.7        -3,054.8      +12.3        136,897
+tree and repair         -8.6          -26.0         +5.9         151,337
+global route            -103.7        -2,025.8      -11.9
+extracted routed        -43.9                       -5.6
+======================  ============  ============  ===========  ==========
+
+Run 13 at the same stages: -127.1, +7.8, -26.1 and +4.6 ps setup. The tree
+stage added 3,694 hold buffers for the functional mode and 5 for shift
+(8,535 HB3 cells in all, against 7,913), and slew repair 552 more BUFx6f.
+The global router needed all 100 of its extra iterations to reach 0
+overflow (run 13: 5), in 33 min, and its worst path
+(``u_fwd_txfm.out_value[3][12]_reg_copy1/D``, -103.7 ps) ends in a 28 fF
+detour behind an AOI21 at 301 ps slew. The next worst paths were -31.7 ps
+and less.
+
+Detailed route, 12 threads: violations by pass 34,368, 4,615, 3,455, 194,
+41, 22, 21, 21, then 5, 3 and 2 from pass 21 to 26. It ended after 27
+passes with two M3 spacing markers between signal nets and VSS via stacks,
+in 2 h 05 min at a peak of 47.8 GB. Wire: 900,688 um, 1,487,903 vias.
