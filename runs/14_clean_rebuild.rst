@@ -89,3 +89,56 @@ Detailed route, 12 threads: violations by pass 34,368, 4,615, 3,455, 194,
 41, 22, 21, 21, then 5, 3 and 2 from pass 21 to 26. It ended after 27
 passes with two M3 spacing markers between signal nets and VSS via stacks,
 in 2 h 05 min at a peak of 47.8 GB. Wire: 900,688 um, 1,487,903 vias.
+
+4. ECO stage
+============
+
+Extracted in a session of its own, the routed database read -43.9 ps setup
+at SS and -5.6 ps hold. With routing again on, electrical and setup repair
+added 3 cells and made one threshold swap, for +3.3 ps on those parasitics;
+hold repair added 5 more cells; the wires of 9 nets were removed (the new
+cells' nets and the 2 marker nets), and the incremental global route took
+them up.
+
+The first route attempt stopped with DRT-1231 on
+``u_apb.cfg_sets[220]_reg/SE``, an untouched register, at the end of its
+first pass (26 min). The stage removed the wires of the four nets on that
+cell, as designed, and the second attempt passed the point: its first pass
+ended with 703 violations, and its second pass had 623 left at 70% after
+22 min, each pass covering the whole block.
+
+5. Not finished
+===============
+
+The working session ended while the second attempt's second pass ran, so
+the finish, GDS and view stages, the whole sign-off run and the project's
+own checks of this rebuild were not reached, and no figure of it is
+recorded in ``runs/signoff.csv``. The figures of the open checks in
+``signoff/pending`` therefore stay those of run 13, except rtl.
+
+A check of rtl alone (``signoff run --only rtl``) was run on the rebuild's
+global-route database, whose netlist the detailed router does not change,
+in a scratch copy of the configuration that named it as the final
+database::
+
+    OPEN  rtl          4 of 6 items passed, 643 s
+      fail registers: 13877 of 23948 registers' next states differ from the RTL
+      fail macros: 1 of 503 macro inputs differ from the RTL: u_cs1.u_macro/ce_in
+      note: 240 registers of the RTL have no partner
+      note: 1379 registers of the final netlist have no partner
+
+Run 13 read 5,760 and 6,838 registers without a partner, and bi_ready
+differed; outputs now match. Of the 1,379 netlist registers without a
+partner, 1,215 are placement copies of ``flow/replicate.py`` and their
+inverted outputs (``u_seq.slot_fwd_tag[7]_reg_copyN`` and the like, 80 of
+them copies of the 13 flops that synthesis slices off without a name). The
+other 164 are mostly write enables and the like whose RTL names differ
+(``u_fwd_txfm.part_8``, ``u_seq.table_slot[N]_reg``, ``u_decide.block_write``)
+and 7 of the unnamed flops. The registers that differ lie downstream of
+these. That the
+copies' names are the cause has not been shown.
+
+Each pass of the ECO route over the whole block takes 25 to 30 min, so an
+ECO with routing costs about as much as the detailed route's later passes.
+Whether the 703 violations of its first pass come from the 9 removed nets
+alone was not established.

@@ -20,3 +20,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 13_padded_route,global_route,-26.1,-937.4,-6.0,0,,,,trial A; 1169250 um
 13_padded_route,detail_route,,,,,1,,,28 passes; 1 h 45 min at 12 threads; 47.7 GB peak
 13_padded_route,signoff,4.6,0,-14.2,,1,21880,145857,whole run; open: slack hold; electrical slew; routing 1 marker; rtl
+14_clean_rebuild,synth,,,,,,22093,123530,register-array words kept apart (memory -nowiden); 13 unnamed flops
+14_clean_rebuild,place,-154.7,-3054.8,12.3,,,,136897,clean checkout 44685b3; slew margin 15%
+14_clean_rebuild,cts,-8.6,-26.0,5.9,,,,151337,25/15 ps extra hold uncertainty at SRAM and first scan flops; 3694+5 hold buffers
+14_clean_rebuild,global_route,-103.7,-2025.8,-11.9,0,,,,100 extra iterations to 0 overflow; one 28 fF detour path
+14_clean_rebuild,detail_route,,,,,2,,,27 passes; 2 h 05 min at 12 threads; 47.8 GB peak; 900688 um
+14_clean_rebuild,eco,-43.9,,-5.6,,,,,extracted before repair; +3.3 ps after setup repair; route stopped DRT-1231 then second attempt unfinished at session end

@@ -36,8 +36,8 @@ measured so far. The RTL is frozen at commit `926cf76`.
 | DRC and LVS | no error beyond a stock block's | drc 0 judged markers (96 of 480 windows), lvs passes | `make signoff`, runs/13 | `52917c2` |
 | Routing | no router marker | 1 M3 spacing marker (net16259 against VSS); open | `make signoff`, runs/13 | `52917c2` |
 | Slew | Liberty's 0.32 ns | 61 pins at 0.3263 ns at SS (one unbuffered copy); open | `make signoff`, runs/13 | `52917c2` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `make ci`, `make signoff` | `52917c2` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make ci`, `make signoff` | `52917c2` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the counter bench (16 of 20 by the main bench alone) | `signoff run --only lock,design,bench,mutants,coverage` | `a3c2ca5` |
+| Coverage | 90% of lines and branches | 99.9% of lines (2,393 of 2,395), 99.9% of branches (786 of 787) with the counter bench | `signoff run --only lock,design,bench,mutants,coverage` | `a3c2ca5` |
 
 ## Status
 
@@ -74,23 +74,27 @@ Closed:
 - the project's own checks, each seen to fail on a planted fault: four-state
   reset, scan flush, latency, fanout, SLVT share and clock arrivals
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` with the figures of runs/13:
 
 - hold: -14.2 ps at FF on SRAM data inputs and -3.6 ps at SS from
-  `scan_in[4]`. The ECO stage's hold repair routes its buffers again, and
-  that route stopped with DRT-1231 on an untouched register's pin, so it is
-  off (`eco_reroute` in `flow/settings.tcl`)
+  `scan_in[4]`
 - slew: the placement copy `reset_block_in_reg_copy2` drives 18 loads
-  unbuffered at 0.3263 ns (limit 0.32 ns); its buffer needs the same ECO
-  route
-- routing: the router's last M3 spacing marker, which the same ECO route
-  would take up
-- rtl: 5,760 RTL registers find no partner in the final netlist, whose
-  synthesis leaves some flops unnamed; equiv and gatesim pass
-- `make signoff` has not yet been run end to end from a clean checkout
-- mutant 101 (RESYNC_DROPS carry), which needs a run longer than the
-  bench's time budget (doc/verification.rst, section 7)
+  unbuffered at 0.3263 ns (limit 0.32 ns)
+- routing: the router's last M3 spacing marker
+- rtl: run with the register arrays' words kept apart in synthesis (runs/14),
+  names match for all but 240 RTL registers, but 13,877 next states are
+  still reported as different, behind the placement copies of high-fanout
+  control registers and 13 unnamed flops; the cause is not yet shown
 
+Run 14 rebuilds the block from a clean checkout with `make signoff` and the
+fixes for the first three: extra hold uncertainty at the SRAM and first
+scan flop clock pins in repair, slew repair 15% under the limit, and an ECO
+route that retries after DRT-1231 and may buffer for setup. That rebuild
+reached the ECO stage's route within this working session and was not
+finished, so the whole sign-off run of it is still to come
+(runs/14_clean_rebuild.rst).
+
+## Tools
 ## Tools
 
 The project needs the tools below, and reads the ASAP7 platform where it is
@@ -106,8 +110,9 @@ installed (`$FLOW_HOME`, `/opt/orfs/flow` by default).
 | KLayout | 0.30.8 | GDS and layout picture |
 | python3 | 3.11, with numpy | reference model, schedule, vectors, flow scripts |
 
-Detailed routing of the block takes up to 47.7 GB at 12 threads (1 h 45 min,
-runs/13), so a machine with 48 GB needs swap space for it. The GDS is
+Detailed routing of the block takes up to 47.8 GB at 12 threads (1 h 45 min
+in runs/13, 2 h 05 min in runs/14), so a machine with 48 GB needs swap
+space for it. The GDS is
 streamed with every cell and macro LEF named in the layer technology.
 
 ## Test
