@@ -103,18 +103,28 @@ them up.
 The first route attempt stopped with DRT-1231 on
 ``u_apb.cfg_sets[220]_reg/SE``, an untouched register, at the end of its
 first pass (26 min). The stage removed the wires of the four nets on that
-cell, as designed, and the second attempt passed the point: its first pass
-ended with 703 violations, and its second pass had 623 left at 70% after
-22 min, each pass covering the whole block.
+cell, as designed, and the second attempt passed that point: its first pass
+ended with 703 violations. About 25 min into its second pass it stopped with
+DRT-1231 on ``u_inv_txfm.rounded2[6][10]_reg/SE``, another untouched
+register. All three such stops so far, run 13's among them, were on the SE
+pin of an SDFHx1.
+
+The make rule then ran the stage again without routing, as designed. Its
+setup repair by threshold swaps alone (``repair_timing -setup
+-match_cell_footprint`` on the extracted parasitics) stopped at once with a
+segmentation fault in ``rsz::Resizer::repairSetup``. The same call had run
+in run 13, where no setup path failed. The make run ended there, at
+``build/sighet_txs/eco.odb``.
 
 5. Not finished
 ===============
 
-The working session ended while the second attempt's second pass ran, so
-the finish, GDS and view stages, the whole sign-off run and the project's
+The finish, GDS and view stages, the whole sign-off run and the project's
 own checks of this rebuild were not reached, and no figure of it is
 recorded in ``runs/signoff.csv``. The figures of the open checks in
-``signoff/pending`` therefore stay those of run 13, except rtl.
+``signoff/pending`` therefore stay those of run 13, except rtl. The ECO
+stage needs a route that survives DRT-1231 on SE pins, and a setup repair
+that does not crash, before the rebuild can finish.
 
 A check of rtl alone (``signoff run --only rtl``) was run on the rebuild's
 global-route database, whose netlist the detailed router does not change,
@@ -138,7 +148,6 @@ and 7 of the unnamed flops. The registers that differ lie downstream of
 these. That the
 copies' names are the cause has not been shown.
 
-Each pass of the ECO route over the whole block takes 25 to 30 min, so an
-ECO with routing costs about as much as the detailed route's later passes.
-Whether the 703 violations of its first pass come from the 9 removed nets
-alone was not established.
+Each pass of the ECO route over the whole block took 25 to 30 min, as long
+as the detailed route's second pass. Whether the 703 violations of its first
+pass come from the 9 removed nets alone was not established.

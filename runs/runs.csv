@@ -25,4 +25,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 14_clean_rebuild,cts,-8.6,-26.0,5.9,,,,151337,25/15 ps extra hold uncertainty at SRAM and first scan flops; 3694+5 hold buffers
 14_clean_rebuild,global_route,-103.7,-2025.8,-11.9,0,,,,100 extra iterations to 0 overflow; one 28 fF detour path
 14_clean_rebuild,detail_route,,,,,2,,,27 passes; 2 h 05 min at 12 threads; 47.8 GB peak; 900688 um
-14_clean_rebuild,eco,-43.9,,-5.6,,,,,extracted before repair; +3.3 ps after setup repair; route stopped DRT-1231 then second attempt unfinished at session end
+14_clean_rebuild,eco,-43.9,,-5.6,,,,,extracted before repair; +3.3 ps after setup repair; both route attempts stopped with DRT-1231 on SE pins; fallback swap repair crashed (SIGSEGV in repairSetup)

@@ -86,12 +86,15 @@ Open, each listed in `signoff/pending` with the figures of runs/13:
   still reported as different, behind the placement copies of high-fanout
   control registers and 13 unnamed flops; the cause is not yet shown
 
-Run 14 rebuilds the block from a clean checkout with `make signoff` and the
+Run 14 rebuilt the block from a clean checkout with `make signoff` and the
 fixes for the first three: extra hold uncertainty at the SRAM and first
 scan flop clock pins in repair, slew repair 15% under the limit, and an ECO
-route that retries after DRT-1231 and may buffer for setup. That rebuild
-reached the ECO stage's route within this working session and was not
-finished, so the whole sign-off run of it is still to come
+route that retries after DRT-1231 and may buffer for setup. The rebuild
+stopped in the ECO stage: both route attempts stopped with DRT-1231 on the
+SE pin of an untouched register, and the stage's run without routing then
+crashed in OpenROAD's setup repair (a segmentation fault in
+`repairSetup`). `make` therefore does not yet get past the ECO stage, and
+the whole sign-off run of the rebuild is still to come
 (runs/14_clean_rebuild.rst).
 
 ## Tools
