@@ -24,6 +24,33 @@ global_route \
   -congestion_report_file $build_dir/global_route_congestion.rpt \
   -verbose
 
+puts "global_route: before repair, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
+  worst hold slack [format %.1f [sta::worst_slack -min]] ps, [llength [[ord::get_db_block] getInsts]] instances"
+
+# ----------------------------------------------------------------------------
+# Repair on the global route's parasitics
+# ----------------------------------------------------------------------------
+
+# Nets that the global router takes round congestion come out longer than
+# the placement estimate: in run 14 a detour gave one register input 900 ps
+# of slew and its path -104 ps of setup, which the detailed route then kept
+# (-44 ps extracted) with no way to buffer them short of routing again. The
+# slew, setup and hold repairs of the tree stage are therefore run again
+# here, before the detailed route, with the same margins. The resizer
+# routes the nets it changes again; cells that legalisation moves have their
+# nets routed again between -start_incremental and -end_incremental.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+add_hold_margins constraints/func.sdc
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+set_cell_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/global_route_incremental.rpt
+check_placement -verbose
+
 # ASAP7's technology file has no antenna rules, so this repair finds
 # nothing; it stays for a kit update
 repair_antennas
@@ -35,6 +62,8 @@ write_db $build_dir/global_route.odb
 # Reports
 # ----------------------------------------------------------------------------
 
+# The hold figures below keep the repair's extra clock uncertainty on the
+# SRAM and first scan clock pins, as the tree stage's do
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 
@@ -52,4 +81,4 @@ utl::redirectFileEnd
 
 puts "global_route: worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
   total negative slack [format %.1f [sta::total_negative_slack -max]] ps,\
-  worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+  worst hold slack [format %.1f [sta::worst_slack -min]] ps with the repair's margins"
