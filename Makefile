@@ -136,7 +136,7 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
 	@$(STAMP) --sections $(ROUTE_SECTIONS) Placement ECO --files $(BUILD)/detail_route.odb constraints/func.sdc \
-	  flow/extract.tcl flow/eco.tcl flow/grid_vias.py
+	  flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl flow/grid_vias.py
 
 # Extraction of the routed database in a session of its own, timing repair,
 # then the supply stacks' M6 pads cut to the kit's height
@@ -144,11 +144,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.log
 	$(call run,EXTRACT_DB=$(BUILD)/detail_route.odb EXTRACT_SPEF=$(BUILD)/detail_route.spef \
 	  $(OPENROAD) flow/extract.tcl,$(BUILD)/eco.log)
-	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log) || \
-	  { echo "eco: the route stopped in every attempt, the stage runs again without routing" | tee -a $(BUILD)/eco.log; \
-	    ECO_REROUTE=0 $(OPENROAD) flow/eco.tcl >> $(BUILD)/eco.log 2>&1 || { tail -n 30 $(BUILD)/eco.log; exit 1; }; }
+	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log)
 	$(call run,$(ODB_PYTHON) flow/grid_vias.py $(BUILD)/eco.odb,$(BUILD)/eco.log)
-	@grep -E "^eco:|^grid_vias.py" $(BUILD)/eco.log
+	@grep -E "^eco:|^vt_repair|^grid_vias.py" $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/eco.odb constraints/func.sdc flow/finish.tcl

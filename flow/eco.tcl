@@ -1,234 +1,73 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : timing repair on the routed database, by threshold swaps
 # ============================================================================
 
+# A cell swapped to another threshold flavour of the same cell keeps its
+# layout, its pin shapes and so every wire as routed: the database needs no
+# new route and the extracted parasitics stay true. Repairs that add or
+# resize cells are made before the detailed route (flow/global_route.tcl).
+# An ECO route on this block costs about 30 minutes a pass over the whole
+# die, and it stopped with DRT-1231 on untouched scan-enable pins in runs 13
+# and 14, so this stage does not route.
+#
+# Setup misses take faster flavours (R to L to SL), hold misses slower ones
+# (SL to L to R, the launching scan flop included). A swap stays only where
+# its endpoint gains and the other check through the cell stays at or above
+# its margin, or no worse where it was already under it. Slew and
+# capacitance misses are reported, not repaired.
+
 source flow/settings.tcl
+source flow/vt_swap.tcl
 set_thread_count $thread_count
 
-read_corner_views $cts_flavours $cts_corners
+read_corner_views $cts_flavours $eco_corners
 read_db $build_dir/detail_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
-set_dont_use $cts_dont_use
-unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-
-set block [ord::get_db_block]
 
 # Parasitics of the routed wires, extracted in a session of their own
 # (flow/extract.tcl), read once for each corner
-foreach corner $cts_corners {
+foreach corner $eco_corners {
   read_spef -corner $corner $build_dir/detail_route.spef
 }
-puts "eco: before, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
-  worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
-# ----------------------------------------------------------------------------
-# Setup and slew
-# ----------------------------------------------------------------------------
-
-# A cell's layout without its threshold flavour
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
+proc eco_report {when} {
+  foreach corner $::eco_corners {
+    puts [format "eco: %s, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $when $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
 }
+eco_report before
 
-set masters [dict create]
-set footprints [dict create]
-foreach inst [$block getInsts] {
+set setup_swaps [vt_repair max $eco_setup_margin $eco_hold_margin]
+set hold_swaps [vt_repair min $eco_hold_margin $eco_setup_margin]
+puts "eco: $setup_swaps swaps for setup, $hold_swaps for hold"
+eco_report after
+
+# Share of SLVT cells, which the specification bounds
+set total 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  dict set masters [$inst getName] $master
-  dict set footprints [$inst getName] [footprint $master]
-}
-
-# With routing again, repair may buffer and resize, and the changed cells'
-# nets are routed below. Without it, only swaps between flavours stay, since
-# they keep every pin shape and so the wires as routed.
-if {$eco_reroute} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 \
-    -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-} else {
-  repair_timing -setup -setup_margin 0 -match_cell_footprint \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-}
-set swapped 0
-set resized 0
-set restored 0
-set database [ord::get_db]
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
-    continue
-  }
-  set before [dict get $masters [$inst getName]]
-  set after [[$inst getMaster] getName]
-  if {$before eq $after} {
-    continue
-  }
-  if {[footprint $before] eq [footprint $after]} {
-    incr swapped
-  } elseif {$eco_reroute} {
-    incr resized
-  } else {
-    $inst swapMaster [$database findMaster $before]
-    incr restored
+  if {[vt_flavour $master] ne ""} {
+    incr total
+    if {[vt_flavour $master] eq "SL"} {
+      incr slvt
+    }
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-puts "eco: $swapped threshold swaps, $resized resizes, $added cells added, $restored resizes taken back"
-puts "eco: after setup repair, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
-set setup_changes [expr {$resized + $added}]
+puts [format "eco: %d of %d cells SLVT (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 
-# ----------------------------------------------------------------------------
-# Hold buffers and the router's last violations
-# ----------------------------------------------------------------------------
-
-# Signal nets that the detailed router's report names in a violation. Their
-# wires are removed and routed again with the hold buffers' nets.
-proc marker_nets {block report} {
-  if {![file exists $report]} {
-    error "eco: the detailed router's report $report is missing"
-  }
-  set names {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
-      }
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend names $name
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
+utl::redirectFileBegin $build_dir/eco_timing.rpt
+report_units
+foreach corner $eco_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format end
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format end
 }
-
-set marker_nets [marker_nets $block $build_dir/detail_route_drc.rpt]
-set hold_repair [expr {$eco_reroute && [sta::worst_slack -min] < 0}]
-puts "eco: [llength $marker_nets] nets in the router's violations, hold repair $hold_repair,\
-  routing again $eco_reroute"
-if {!$eco_reroute} {
-  set marker_nets {}
-}
-
-if {$hold_repair || $setup_changes > 0 || [llength $marker_nets] > 0} {
-  if {$hold_repair} {
-    repair_timing -hold -hold_margin 0 -skip_buffer_removal
-  }
-
-  set locked {}
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
-  if {[llength $changed] > 0} {
-    set_cell_padding
-    detailed_placement
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Every net on a new or resized cell, and every net in a violation, is
-  # routed again. A pin of each is joined again so that the incremental
-  # global route takes the net up.
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach name $marker_nets {
-    dict set nets $name [$block findNet $name]
-  }
-  set destroyed 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  puts "eco: [llength $changed] cells added or resized, $destroyed wires removed"
-
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-  global_connect
-
-  # The router can stop with DRT-1231 on a pin of an untouched net next to
-  # the new cells. The wires of every net on that pin's cell are removed too
-  # and the route is run once more.
-  set routed 0
-  for {set attempt 1} {$attempt <= $eco_route_attempts && !$routed} {incr attempt} {
-    if {![catch {
-      detailed_route \
-        -output_drc $build_dir/eco_drc.rpt \
-        -droute_end_iter $route_end_iteration \
-        -verbose 1
-    } message]} {
-      set routed 1
-      break
-    }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      set log [open $build_dir/eco.log]
-      set text [read $log]
-      close $log
-      if {![regexp {.*Pin (\S+) does not have access point} $text -> pin]} {
-        error "eco: detailed route stopped: $message"
-      }
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: detailed route stopped on $pin, which has no net"
-    }
-    set names {}
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend names [$net getName]
-      }
-    }
-    puts "eco: route attempt $attempt stopped on $pin, wires of [join $names {, }] removed"
-  }
-  if {!$routed} {
-    error "eco: detailed route stopped in each of $eco_route_attempts attempts"
-  }
-  puts "eco: [detailed_route_num_drvs] routing violations"
-} elseif {$eco_reroute} {
-  global_route -end_incremental
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+  capacitance violations left"
 
 write_db $build_dir/eco.odb
-
-# With wires routed again the parasitics read above are stale: the finish
-# stage reports the extracted timing of the result
-if {$hold_repair || $setup_changes > 0 || [llength $marker_nets] > 0} {
-  puts "eco: after, timing on the finish stage's extraction"
-} else {
-  puts "eco: after, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\
-    worst hold slack [format %.1f [sta::worst_slack -min]] ps"
-}

@@ -338,18 +338,12 @@ set power_layers     {M8 M9}
 # ECO
 # ----------------------------------------------------------------------------
 
-# Setup is repaired on the routed database by threshold swaps alone. Hold
-# repair places buffers among the locked cells and routes their nets again,
-# together with the nets that the detailed router left in a violation. Such
-# a route stopped in run 13 with DRT-1231 on an untouched pin, so each stop
-# of that kind costs that pin's net its wires and one more attempt. The make
-# rule runs the stage once more without routing (ECO_REROUTE=0) when every
-# attempt stops.
-set eco_reroute 1
-if {[info exists ::env(ECO_REROUTE)]} {
-  set eco_reroute $::env(ECO_REROUTE)
-}
-set eco_route_attempts 2
+# The routed database is repaired by threshold swaps alone (flow/eco.tcl),
+# timed at the three corners that sign-off times, each check repaired to
+# this margin (ps) over the SDC.
+set eco_corners      {SS TT FF}
+set eco_setup_margin 2.0
+set eco_hold_margin  2.0
 
 # ----------------------------------------------------------------------------
 # Route and finish
