@@ -26,7 +26,11 @@ opt_clean
 # Arrays of registers become flops now, one cell a bit. Reads past the end of
 # an array that is not a power of two in size return zero. Words stay apart
 # (no widening), so each flop keeps the RTL's name of its word and bit.
-memory -nomap -nowiden
+# Registers behind a read stay registers (no -rdff merge): merged into a
+# read port, the slot registers of u_seq behind the slot table's ROM took
+# the table's name (u_seq.table_slot[N]_reg), and the RTL check found no
+# partner for 33 of them.
+memory -nomap -nowiden -nordff
 memory_map
 setundef -undriven -zero
 opt_clean
