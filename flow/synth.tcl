@@ -24,13 +24,25 @@ flatten
 opt_clean
 
 # Arrays of registers become flops now, one cell a bit. Reads past the end of
-# an array that is not a power of two in size return zero. Words stay apart
-# (no widening), so each flop keeps the RTL's name of its word and bit.
-# Registers behind a read stay registers (no -rdff merge): merged into a
-# read port, the slot registers of u_seq behind the slot table's ROM took
-# the table's name (u_seq.table_slot[N]_reg), and the RTL check found no
-# partner for 33 of them.
-memory -nomap -nowiden -nordff
+# an array that is not a power of two in size return zero. These are the
+# steps of Yosys's memory pass, less three that rename bits:
+# - opt_mem drops a bit lane that is constant in every word, such as the
+#   carry LSB of a carry-save pair, and the lanes above it then take the
+#   next lower bit's name (u_quant.stage2_product[0][k] held RTL bit k+1):
+#   the RTL check matched 2,594 registers to the wrong RTL bits
+# - memory_dff merges a register behind a read into the read port, and the
+#   slot registers of u_seq behind the slot table's ROM took the table's
+#   name (u_seq.table_slot[N]_reg)
+# - widening joins words that are written together (memory_share -nowiden)
+# so that each flop keeps the RTL's name of its word and bit.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_share -nowiden
+opt_mem_widen
+opt_clean
+memory_collect
 memory_map
 setundef -undriven -zero
 opt_clean
@@ -49,10 +61,10 @@ synth -top $design_name -flatten -noabc -noshare -nofsm -booth -extra-map $adder
 splitnets
 renames -wire -suffix _reg {t:$_*DFF*}
 
-# No pass from here on merges registers, so the keep mark comes off. opt_dff
-# drops registers with a constant input.
+# No pass from here on merges registers, so the keep mark comes off.
+# Registers with a constant input stay (no opt_dff), so that each RTL
+# register keeps a partner in the netlist.
 setattr -unset keep {t:$_*DFF*}
-opt_dff -nodffe -nosdff
 opt_clean
 
 # Flops
