@@ -1148,6 +1148,12 @@ repair, functional      electrical repair to 15% under the slew limit, then
                         setup and hold at SS and FF
 repair, shift           hold at SS and FF with ``constraints/shift.sdc`` in a
                         session of its own, for the scan paths
+repair, global route    the functional repairs once more on the global route's
+                        parasitics, before the detailed route
+                        (``flow/global_route.tcl``)
+ECO, routed database    setup and hold at SS, TT and FF on the extracted
+                        parasitics, by threshold-flavour swaps alone
+                        (``flow/eco.tcl``)
 ======================  =========================================================
 
 Both hold repairs give the SRAM clock pins 25 ps and the clock pins of the
@@ -1155,6 +1161,19 @@ first flop of each scan chain 15 ps of hold uncertainty above the SDC's 8 ps.
 On the routed database of run 13 the SRAM data inputs had lost up to 24 ps
 of hold at FF against the estimate after the tree, and ``scan_in[4]`` 14 ps
 at SS. The extra uncertainty exists only in these repair sessions.
+
+The global router takes nets round congested regions, and such detours
+are longer than the placement estimate: in run 14 one register input had
+900 ps of slew and its path -104 ps of setup at global route, which the
+routed database kept (-44 ps). The repairs therefore run again on the global
+route's parasitics, where buffers and resized cells are still free to be
+placed and routed. On the routed database the ECO stage only swaps a cell
+to another threshold flavour of the same cell (faster for setup, slower for
+hold, the launching scan flop included), which keeps every pin shape and
+wire; a swap stays only where its endpoint gains and the other check
+through that cell keeps 2 ps. An ECO that adds cells needs a detailed route
+of the whole block (about 30 minutes a pass), and those routes stopped with
+DRT-1231 on untouched scan-enable pins in runs 13 and 14.
 
 The tree builder places the macros on a tree of their own and balances the
 clock gates as sinks, so both corrections are needed. On the first tree the
@@ -1218,16 +1237,17 @@ Flavour  Cell suffix  Use                                                      L
 LVT      ``_L``       synthesis, placement and clock tree, every cell          none
 SLVT     ``_SL``      timing repair after the clock tree, only where LVT       32% of all cells
                       cannot close a path
-RVT      ``_R``       leakage recovery after routing where slack allows,       none
-                      and the port driving cell of the SDC
+RVT      ``_R``       hold swaps of the routed-database ECO, leakage           none
+                      recovery after routing where slack allows, and the
+                      port driving cell of the SDC
 =======  ===========  =======================================================  ======================
 
 Placement loads the LVT and RVT views and marks every RVT and SLVT cell as
 not to be used, and the clock-tree stage allows SLVT for repair. After the
 tree of the run 10 netlist, 3,952 of 143,998 cells (2.74%) were SLVT
 (``scripts/check_vt.py``). The routed-database ECO swaps flavours within
-each cell's footprint only, so its wires stay. Leakage recovery to RVT has
-not been run.
+each cell's footprint only, so its wires stay; for hold it also takes cells
+and launching scan flops to RVT. Leakage recovery to RVT has not been run.
 
 11. Size
 ========
