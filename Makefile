@@ -149,7 +149,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@grep -E "^eco:|^vt_repair|^grid_vias.py" $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
-	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/eco.odb constraints/func.sdc flow/finish.tcl
+	@$(STAMP) --sections $(ROUTE_SECTIONS) --files $(BUILD)/eco.odb constraints/func.sdc flow/finish.tcl flow/vt_swap.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	@rm -f $(BUILD)/finish.log

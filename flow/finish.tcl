@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/vt_swap.tcl
 set_thread_count $thread_count
 
 read_corner_views $cts_flavours $cts_corners
@@ -12,8 +13,24 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 
 # Filler and decap cells in every gap left after routing. They carry only
-# the rails and M1 shapes, below the signal layers.
-filler_placement $filler_cells
+# the rails and M1 shapes, below the signal layers. The placer fills a gap
+# with cells of its neighbours' implant, so each flavour that the database
+# holds gets its fill: the ECO's hold swaps can bring in RVT.
+set fill $filler_cells
+foreach inst [[ord::get_db_block] getInsts] {
+  set flavour [vt_flavour [[$inst getMaster] getName]]
+  if {$flavour eq ""} {
+    continue
+  }
+  foreach cell $filler_cells {
+    set name [vt_master $cell $flavour]
+    if {[lsearch -exact $fill $name] < 0} {
+      lappend fill $name
+    }
+  }
+}
+puts "finish: fill cells [join $fill {, }]"
+filler_placement $fill
 global_connect
 check_placement -verbose
 
