@@ -32,10 +32,28 @@ foreach corner $eco_corners {
   read_spef -corner $corner $build_dir/detail_route.spef
 }
 
+# Worst slack of a check at a corner, from the timer's paths. After
+# swapMaster, sta::worst_slack read -542 ps at SS in run 15 where a fresh
+# session on the written database read +22.5 ps, so it is not used here.
+proc eco_worst {min_max corner} {
+  set worst ""
+  foreach path_end [sta::find_timing_paths -path_delay $min_max -corner $corner \
+                      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [$path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no $min_max path at $corner"
+  }
+  return $worst
+}
+
 proc eco_report {when} {
   foreach corner $::eco_corners {
     puts [format "eco: %s, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $when $corner \
-      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+      [expr {1e12 * [eco_worst max $corner]}] [expr {1e12 * [eco_worst min $corner]}]]
   }
 }
 eco_report before

@@ -90,6 +90,8 @@ proc vt_inst_slack {cell min_max} {
   return $worst
 }
 
+# Slacks and margins here are in the SDC's unit (ps), as get_property gives
+# them and -slack_max takes them
 proc vt_pin_slack {pin min_max} {
   return [get_property $pin slack_$min_max]
 }
@@ -116,7 +118,7 @@ proc vt_repair {min_max margin other_margin {max_passes 4}} {
     set gained 0
     # Paths are read before any swap: a swap invalidates the timer's paths
     set work {}
-    foreach path_end [vt_violations $min_max [expr {$margin * 1e-12}]] {
+    foreach path_end [vt_violations $min_max $margin] {
       set path [$path_end path]
       lappend work [list [get_full_name [$path pin]] [vt_path_insts $path $direction]]
     }
@@ -129,7 +131,7 @@ proc vt_repair {min_max margin other_margin {max_passes 4}} {
       foreach pair $pairs {
         lassign $pair inst cell
         set slack [vt_pin_slack $endpoint $min_max]
-        if {$slack >= $margin * 1e-12} {
+        if {$slack >= $margin} {
           break
         }
         set before [[$inst getMaster] getName]
@@ -143,8 +145,8 @@ proc vt_repair {min_max margin other_margin {max_passes 4}} {
         }
         set after [vt_pin_slack $endpoint $min_max]
         set other_after [vt_inst_slack $cell $other]
-        set bound [expr {min($other_margin * 1e-12, $other_before)}]
-        if {$after > $slack + 0.05e-12 && $other_after >= $bound} {
+        set bound [expr {min($other_margin, $other_before)}]
+        if {$after > $slack + 0.05 && $other_after >= $bound} {
           incr kept
           incr gained
         } else {
