@@ -26,3 +26,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 14_clean_rebuild,global_route,-103.7,-2025.8,-11.9,0,,,,100 extra iterations to 0 overflow; one 28 fF detour path
 14_clean_rebuild,detail_route,,,,,2,,,27 passes; 2 h 05 min at 12 threads; 47.8 GB peak; 900688 um
 14_clean_rebuild,eco,-43.9,,-5.6,,,,,extracted before repair; +3.3 ps after setup repair; both route attempts stopped with DRT-1231 on SE pins; fallback swap repair crashed (SIGSEGV in repairSetup)
+15_route_repair_vt_eco,global_route,2.2,0.0,9.7,0,,,,repair on global-route parasitics; -64.3 ps setup and -44.6 ps hold (with repair margins) before; 131+176 buffers; 212 hold buffers; 23 min route with 100 extra iterations
+15_route_repair_vt_eco,detail_route,,,,,2,,,27 passes; 1 h 49 min at 12 threads; 47.7 GB peak; 900678 um; same 2 markers as run 14
+15_route_repair_vt_eco,eco,22.5,,-2.1,,,,,extracted before swaps (FF hold); 0 setup and 2 hold swaps (to RVT); no route
+15_route_repair_vt_eco,signoff,22.5,0,0.5,,2,22064,147064,whole run SIGNOFF FAIL: failed clocks (one register's leaf; not yet pending); open rtl and routing; slack and electrical pass

@@ -12,6 +12,8 @@ flat block with five SRAM macros, and four instances cover 4K60 luma.
 
 ![Placed layout of sighet_txs, flops coloured by unit (run 11)](runs/place.png)
 
+![Final layout of sighet_txs, flops coloured by unit (run 15)](runs/final.png)
+
 ## Targets and results
 
 The targets of the specification are listed below against the figures
@@ -19,35 +21,39 @@ measured so far. The RTL is frozen at commit `926cf76`.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 841.7 ps, slack >= 0 | +4.6 ps on the extracted routed database (+135.5 ps TT, +184.6 ps FF) | `make signoff`, runs/13 | `52917c2` |
-| Hold at SS, TT and FF | slack >= 0 | -14.2 ps at FF (13 endpoints, SRAM data inputs), -3.6 ps at SS and -0.4 ps at TT (scan_in[4]); open | `make signoff`, runs/13 | `52917c2` |
-| APB clock | 10 ns | met at every corner | `make signoff`, runs/13 | `52917c2` |
+| Core clock, setup at SS, 0.63 V, 100 C | 841.7 ps, slack >= 0 | +22.5 ps on the extracted routed database (+132.9 ps TT, +171.9 ps FF) | `make signoff`, runs/15 | `5bb49e4` |
+| Hold at SS, TT and FF | slack >= 0 | +0.5 ps at FF, +11.2 ps at TT, +13.5 ps at SS, in both modes | `make signoff`, runs/15 | `5bb49e4` |
+| APB clock | 10 ns | met at every corner | `make signoff`, runs/15 | `5bb49e4` |
 | Block period | <= 576 cycles | 574 cycles in steady state | bench `test=workload seed=1` | `926cf76` |
 | Leaf turnaround | <= 104 cycles at four lanes | 102 cycles, on the schedule, the RTL and the final netlist | `tests/latency/run.sh`, runs/13 | `52917c2` |
 | Pass-through latency | exactly 2 cycles | 2 cycles on the RTL and the final netlist | `tests/latency/run.sh`, runs/13 | `52917c2` |
-| Cells | about 50,000 (estimate) | 124,069 synthesized; 145,857 placed cells in the final layout | runs/13 | `52917c2` |
-| Outline | 1.2:1 at 53% | 232.416 x 194.400 um core, 52.84%; 59.6% in the final layout | `check_floorplan`, runs/13 | `52917c2` |
-| Scan | 16 chains, clk chains within one flop | 15 chains of 1,570 to 1,571 flops on clk, 410 on apb_pclk; all 16 flushed on the final netlist | `check_floorplan`, `check-scan`, runs/13 | `52917c2` |
-| Port budgets | 300, 420 and 460 ps, 4 ns on APB | in the SDC; sdc, constrained and exceptions pass | `make signoff`, runs/13 | `52917c2` |
-| Port-register skew | <= 30 ps from the mean | 28.8 ps worst (bi_* at SS); no port register beyond 30 ps at SS or FF | `report-clock`, runs/13 | `52917c2` |
-| Fanout | <= 32 loads a flop | worst 28 after placement | `check_fanout` | `52917c2` |
-| SLVT share | <= 32% of cells | 0.41% of the final layout's cells | `check-vt`, runs/13 | `52917c2` |
-| Static IR drop | <= 2% per rail | 1.19% (8.3 mV) on VSS, 0.67% on VDD, at 101.5 mW (TT, workload) | `make signoff`, runs/13 | `52917c2` |
-| DRC and LVS | no error beyond a stock block's | drc 0 judged markers (96 of 480 windows), lvs passes | `make signoff`, runs/13 | `52917c2` |
-| Routing | no router marker | 1 M3 spacing marker (net16259 against VSS); open | `make signoff`, runs/13 | `52917c2` |
-| Slew | Liberty's 0.32 ns | 61 pins at 0.3263 ns at SS (one unbuffered copy); open | `make signoff`, runs/13 | `52917c2` |
+| Cells | about 50,000 (estimate) | 123,525 synthesized; 147,064 placed cells in the final layout | `make signoff`, runs/15 | `5bb49e4` |
+| Outline | 1.2:1 at 53% | 232.416 x 194.400 um core, 52.79% at the floorplan; 60.0% in the final layout | `check_floorplan`, runs/14 and 15 | `5bb49e4` |
+| Scan | 16 chains, clk chains within one flop | 15 chains of 1,569 to 1,570 flops on clk, 410 on apb_pclk; all 16 flushed on the final netlist | `check_floorplan`, `check-scan`, runs/15 | `5bb49e4` |
+| Port budgets | 300, 420 and 460 ps, 4 ns on APB | in the SDC; sdc, constrained and exceptions pass | `make signoff`, runs/15 | `5bb49e4` |
+| Port-register skew | <= 30 ps from the mean | 118 pt_* port registers beyond 30 ps at SS (earliest -60.4 ps) and 1 at FF; bi_* and ro_* within 8.7 ps; sign-off's bar of 42.1 ps fails on one register; open | `report-clock`, `make signoff`, runs/15 | `5bb49e4` |
+| Fanout | <= 32 loads a flop | worst 28 after placement | `check_fanout`, runs/15 | `5bb49e4` |
+| SLVT share | <= 32% of cells | 0.56% (829 of 147,064 cells) | `check-vt`, runs/15 | `5bb49e4` |
+| Static IR drop | <= 2% per rail | 1.20% (8.4 mV) worst rail, at 101.8 mW (TT, workload) | `make signoff`, runs/15 | `5bb49e4` |
+| DRC and LVS | no error beyond a stock block's | drc and lvs pass | `make signoff`, runs/15 | `5bb49e4` |
+| Routing | no router marker | 2 M3 spacing markers against VSS via stacks; open | `make signoff`, runs/15 | `5bb49e4` |
+| Slew | Liberty's 0.32 ns | electrical passes; clock-pin slew 77.2 ps at TT on one register (limit 60 ps); open | `make signoff`, runs/15 | `5bb49e4` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the counter bench (16 of 20 by the main bench alone) | `signoff run --only lock,design,bench,mutants,coverage` | `a3c2ca5` |
 | Coverage | 90% of lines and branches | 99.9% of lines (2,393 of 2,395), 99.9% of branches (786 of 787) with the counter bench | `signoff run --only lock,design,bench,mutants,coverage` | `a3c2ca5` |
 
 ## Status
 
-The block is not signed off. The frozen RTL runs through every stage to a
-routed database, GDS and hand-off views, and the whole sign-off run in both
-modes at every corner leaves four checks open (runs/13, commit `52917c2`):
-slack (hold), electrical (slew of one net), routing (one marker) and rtl
-(register matching against the RTL): `SIGNOFF OPEN sighet_txs (not signed
-off): 25 passed; open: rtl, routing, slack, electrical`. All other checks
-pass, as do the project's own checks on the final database and netlist.
+The block is not signed off. `make signoff` runs end to end: run 15 built
+the routed database, GDS and hand-off views and ran the whole sign-off in
+both modes at every corner, then the project's own checks
+(runs/15_route_repair_vt_eco.rst, commit `5bb49e4`). Its verdict was
+`SIGNOFF FAIL sighet_txs (not signed off): 26 passed; failed: clocks; open:
+rtl, routing`: clocks failed because its miss was new in that run and not
+yet listed in `signoff/pending`; it is listed now, so the three open items
+are all pending. Slack, electrical, drc, lvs, ir, power, gatesim, equiv and
+crossings pass. Run 15 kept run 14's databases through the clock tree
+(their stamps matched, built from a clean checkout of `44685b3`) and ran
+every stage from the global route on.
 
 RTL freeze: the RTL, the schedule package and the depths are frozen at
 commit `926cf76`, with the outline below. Later changes to them are made
@@ -63,41 +69,36 @@ Closed:
 - the block period (574 cycles) and the leaf turnaround (102 cycles) with
   the deeper pipelines that timing needed (review row R16), on the final
   netlist too
+- setup and hold at every corner in both modes, and slew and capacitance,
+  by repair on the global route's parasitics before the detailed route and
+  an ECO of threshold swaps on the routed database (runs/15)
 - the outline, macro and pin placement, the 16 balanced scan chains and the
   fanout target after placement
-- detailed routing to one marker in 28 passes, with cell padding in
-  placement (runs/13)
-- setup at every corner, IR drop, power, DRC, LVS, the grid, macros,
-  placement, parasitics, clocks and the port-register skew on the routed
-  database; gatesim, equiv, structure and crossings on the final netlist
+- IR drop, power, DRC, LVS, the grid, macros, placement, parasitics,
+  gatesim, equiv, structure and crossings on the final database and netlist
 - the bench, coverage and the mutation bars
 - the project's own checks, each seen to fail on a planted fault: four-state
   reset, scan flush, latency, fanout, SLVT share and clock arrivals
 
-Open, each listed in `signoff/pending` with the figures of runs/13:
+Open, each listed in `signoff/pending` with the figures of runs/15:
 
-- hold: -14.2 ps at FF on SRAM data inputs and -3.6 ps at SS from
-  `scan_in[4]`
-- slew: the placement copy `reset_block_in_reg_copy2` drives 18 loads
-  unbuffered at 0.3263 ns (limit 0.32 ns)
-- routing: the router's last M3 spacing marker
-- rtl: run with the register arrays' words kept apart in synthesis (runs/14),
-  names match for all but 240 RTL registers, but 13,877 next states are
-  still reported as different, behind the placement copies of high-fanout
-  control registers and 13 unnamed flops; the cause is not yet shown
+- clocks: one pass-through port register on a long leaf of run 14's tree,
+  77.2 ps of clock-pin slew at TT (limit 60) and 60.4 ps early at SS
+  (limit 42.1); by the project's clock report, 118 of the 518 pt_* port
+  registers lie more than 30 ps from the mean at SS (`port_skew`)
+- routing: two M3 spacing markers between signal nets and VSS via stacks,
+  the same in runs 14 and 15
+- rtl: the final netlist of run 15 comes from run 14's synthesis, whose
+  memory step renumbered register-array bits above a dropped constant
+  lane. Synthesis without that step (`9fb2c1d`, on main) passes rtl on its
+  floorplan database; on its placed database, 1,179 registers still differ,
+  all behind placement copies of `u_decide.block_write` and `leaf_write`
+  that the check pairs with no RTL register, for a reason not yet
+  established. That synthesis has not been through the whole flow yet.
 
-Run 14 rebuilt the block from a clean checkout with `make signoff` and the
-fixes for the first three: extra hold uncertainty at the SRAM and first
-scan flop clock pins in repair, slew repair 15% under the limit, and an ECO
-route that retries after DRT-1231 and may buffer for setup. The rebuild
-stopped in the ECO stage: both route attempts stopped with DRT-1231 on the
-SE pin of an untouched register, and the stage's run without routing then
-crashed in OpenROAD's setup repair (a segmentation fault in
-`repairSetup`). `make` therefore does not yet get past the ECO stage, and
-the whole sign-off run of the rebuild is still to come
-(runs/14_clean_rebuild.rst).
+Main is ahead of run 15 by that synthesis and by a correction to the ECO
+stage's margins (`0497f36`); the next rebuild runs every stage again.
 
-## Tools
 ## Tools
 
 The project needs the tools below, and reads the ASAP7 platform where it is
@@ -114,7 +115,7 @@ installed (`$FLOW_HOME`, `/opt/orfs/flow` by default).
 | python3 | 3.11, with numpy | reference model, schedule, vectors, flow scripts |
 
 Detailed routing of the block takes up to 47.8 GB at 12 threads (1 h 45 min
-in runs/13, 2 h 05 min in runs/14), so a machine with 48 GB needs swap
+in runs/13, 2 h 05 min in runs/14, 1 h 49 min in runs/15), so a machine with 48 GB needs swap
 space for it. The GDS is
 streamed with every cell and macro LEF named in the layer technology.
 
