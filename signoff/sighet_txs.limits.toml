@@ -85,3 +85,8 @@ load_ff = 5.0
 figure = "block_cycles_at_four_lanes"
 value = "bench_block_cycles * bench_lanes / 4"
 max = 576
+
+# Outline, fixed at RTL freeze: die 236.736 x 198.720 um, core 232.416 x 194.400 um at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 47045.0
