@@ -13,6 +13,9 @@ source $platform_dir/setRC.tcl
 set_dont_use $cts_dont_use
 unset_dont_use $hold_cells
 
+# Rebuffer chains of the tree stage's repair
+remove_buffer_chains
+
 # Signals on M2 to M7, the clock on M5 to M7
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_adjustment {
@@ -42,6 +45,7 @@ puts "global_route: before repair, worst setup slack [format %.1f [sta::worst_sl
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+puts "global_route: [llength [buffer_chain_insts]] rebuffer chains of $buffer_chain_min or more after repair"
 add_hold_margins constraints/func.sdc
 repair_timing -hold -hold_margin $hold_margin
 

@@ -359,6 +359,62 @@ set route_adjustment {M2 0.6 M3 0.55 M4 0.35 M5 0.1 M6 0.1 M7 0.1}
 set route_end_iteration 32
 set route_thread_count 12
 
+# repair_timing can string long chains of rebuffer* cells on a side path
+# (35 in a row on one scan input after the tree stage of run 16), which then
+# fail setup by over 100 ps. Such chains are taken out before the next repair.
+set buffer_chain_min 4
+
+proc buffer_chain_insts {} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        dict set members [$inst getName] $inst
+      }
+    }
+  }
+  set next {}
+  set has_previous {}
+  dict for {name inst} $members {
+    set output [[$inst getFirstOutput] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [llength [$output getBTerms]] == 0 && [dict exists $members [lindex $loads 0]]} {
+      dict set next $name [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set chains {}
+  foreach name [dict keys $next] {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $::buffer_chain_min} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc remove_buffer_chains {} {
+  set chains [buffer_chain_insts]
+  set names [concat {*}$chains]
+  puts "remove_buffer_chains: [llength $chains] chains of $::buffer_chain_min or more, [llength $names] buffers"
+  # An empty list would make remove_buffers strip every buffer
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
 # Cells without logic, left out of the final netlist
 set physical_cells   {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
 
