@@ -54,6 +54,8 @@ set core_height [expr {sqrt($core_area / $core_aspect)}]
 set core_width [expr {$core_aspect * $core_height}]
 set core_height [expr {round($core_height / $core_grid_y) * $core_grid_y}]
 set core_width [expr {round($core_width / $core_grid_x) * $core_grid_x}]
+puts [format "Outline: core at the planned utilization %.3f x %.3f um" $core_width $core_height]
+lassign $core_frozen core_width core_height
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]

@@ -86,6 +86,11 @@ set site_name        asap7sc7p5t
 set core_utilization 0.53
 set core_aspect      1.2
 
+# Core frozen at RTL freeze. The size at the planned utilization and aspect
+# follows each synthesis (231.984 um wide in run 16), so it is reported
+# against this outline and no longer sets it.
+set core_frozen      {232.416 194.400}
+
 # Outline sized as every flop will be after the scan swap
 set scan_flop_cell   SDFHx1_ASAP7_75t_L
 
