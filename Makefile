@@ -236,9 +236,12 @@ check-fourstate: $(BUILD)/final.odb
 check-scan: $(BUILD)/final.odb
 	tests/scan/run.sh $(BUILD)/final.v
 
+# Both runs write their section of the latency report in the views folder
 check-latency: $(BUILD)/final.odb
-	tests/latency/run.sh
-	tests/latency/run.sh --netlist $(BUILD)/final.v
+	@status=0; \
+	tests/latency/run.sh --report $(VIEWS)/latency.rpt || status=1; \
+	tests/latency/run.sh --netlist $(BUILD)/final.v --report $(VIEWS)/latency.rpt || status=1; \
+	exit $$status
 
 ci-checks: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb CHECK_SDC=constraints/func.sdc $(OPENROAD) flow/ci_checks.tcl \

@@ -320,6 +320,7 @@ module latency_tb;
     end
     if (marks_measured > 0) begin
       $display("pass_through_latency %0d cycles", latency_worst);
+      $display("pass_through_latency_best %0d cycles", latency_best);
     end
 
     // Verdict
