@@ -3,6 +3,7 @@
 # ============================================================================
 
 export FLOW_HOME   ?= /opt/orfs/flow
+export PYTHON_EXE  ?= python3
 export DESIGN_JSON ?= design.json
 
 DESIGN         := sighet_txs
@@ -11,6 +12,7 @@ SETTINGS       := flow/settings.tcl
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 OPENROAD       := openroad -no_init -no_splash -exit -threads 8
+VIEW_OPENROAD  := openroad -no_init -no_splash -exit -threads 4
 ODB_PYTHON     := openroad -python -no_splash -exit
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -24,7 +26,8 @@ run = $(1) >> $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds views
+.PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds
+.PHONY: views view-files check-views views-readme
 .PHONY: picture check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
 .PHONY: ci-checks ci-flow FORCE
 
@@ -179,20 +182,73 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(BUILD)/gds.log)
 
-# Hand-off views: GDS, abstract, Liberty by corner (one session each),
-# netlist, parasitics and the constraints of both modes
-VIEWS := $(BUILD)/views
-CORNERS := SS TT FF
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-views: $(BUILD)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/$(DESIGN).lef $(BUILD)/final.v $(BUILD)/$(DESIGN).spef $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	@ls -l $(VIEWS)
+VIEWS      := $(BUILD)/views
+VIEW_CHECK := $(BUILD)/view_check
+CORNERS    := SS TT FF
+MODES      := func shift
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/timing_model.tcl
+VIEW_FILES := $(addprefix $(VIEWS)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef) \
+  $(foreach mode,$(MODES),$(VIEWS)/$(mode).sdc) \
+  $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/timing/$(mode)_$(corner).rpt))
+
+# The views, their check, the latency report and the index. make signoff
+# builds the same, with the sign-off run between them.
+views: view-files check-views check-latency
+	@$(MAKE) --no-print-directory views-readme
+
+view-files: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
-	$(call run,CORNER=$* $(OPENROAD) flow/timing_model.tcl,$(BUILD)/timing_model_$*.log)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef: $(VIEWS)/%: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/$* $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.v $@
+
+# Port delays resolved against the final database, so the SDC reads
+# without the sign-off installation
+$(VIEWS)/%.sdc: $(BUILD)/final.odb constraints/%.sdc flow/views_sdc.tcl
+	@mkdir -p $(VIEWS)
+	@rm -f $(BUILD)/views_sdc_$*.log
+	$(call run,MODE=$* $(VIEW_OPENROAD) flow/views_sdc.tcl,$(BUILD)/views_sdc_$*.log)
+	@grep -E "^views_sdc:" $(BUILD)/views_sdc_$*.log
+
+# Liberty in functional mode, one corner a session, with the block's own
+# timing of a few port arcs for the check
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(VIEWS)/func.sdc flow/timing_model.tcl
+	@rm -f $(BUILD)/timing_model_$*.log
+	$(call run,CORNER=$* $(VIEW_OPENROAD) flow/timing_model.tcl,$(BUILD)/timing_model_$*.log)
+	@grep -E "^timing_model:" $(BUILD)/timing_model_$*.log
+
+# Timing reports by mode and corner, from the hand-off SDC
+$(VIEWS)/timing/%.rpt: $(BUILD)/final.odb $(VIEWS)/func.sdc $(VIEWS)/shift.sdc flow/views_timing.tcl
+	@rm -f $(BUILD)/views_timing_$*.log
+	$(call run,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(VIEW_OPENROAD) flow/views_timing.tcl,$(BUILD)/views_timing_$*.log)
+	@grep -E "^views_timing:" $(BUILD)/views_timing_$*.log
+
+# Pins of the LEF, GDS, Liberty and SPEF against the netlist, and Liberty
+# port arcs against the block's own paths. The report stays when it fails.
+check-views: view-files
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --check-dir $(VIEW_CHECK) \
+	  --def $(BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Index with the power and IR figures of the last sign-off run, when that
+# run was made on this database
+views-readme:
+	python3 scripts/views_readme.py --views $(VIEWS) --database $(BUILD)/final.odb \
+	  --signoff-report build/signoff/$(DESIGN)/report.json
+	@cat $(VIEWS)/README
 
 picture: $(BUILD)/place.png $(BUILD)/final.png
 
@@ -257,8 +313,9 @@ ci-flow: ci-checks check-floorplan check-fanout
 FORCE:
 
 # ----------------------------------------------------------------------------
-# Sign-off: the level rebuilt to GDS and its views, the command's whole run,
-# then the project's own checks. Every part runs; the target fails if any did.
+# Sign-off: the level rebuilt to GDS and its views with their check, the
+# command's whole run, the project's own checks (the latency report among
+# them), then the views' index. Every part runs; the target fails if any did.
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff own-checks
@@ -269,10 +326,12 @@ OWN_CHECKS := check-floorplan check-fanout check-vt report-clock check-fourstate
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: views
+signoff: view-files
 	@status=0; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory views-readme || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
