@@ -27,7 +27,7 @@ run = $(1) >> $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds
-.PHONY: views view-files check-views views-readme
+.PHONY: views view-files check-views views-readme unit-size
 .PHONY: picture check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
 .PHONY: ci-checks ci-flow FORCE
 
@@ -53,6 +53,14 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@rm -f $(BUILD)/synth.log
 	$(call run,yosys -c flow/synth.tcl,$(BUILD)/synth.log)
 	@grep -E "cells$$|Chip area|DFF" $(BUILD)/synth_stat.txt
+
+# Cells and area by unit from a synthesis with the hierarchy kept, for
+# counting only. The table is committed as doc/unit_size.rst.
+unit-size: $(BUILD)/synth.v scripts/unit_size.tcl scripts/unit_size.py
+	@rm -f $(BUILD)/unit_size.log
+	$(call run,UNIT_STAT=$(BUILD)/unit_stat.json yosys -c scripts/unit_size.tcl,$(BUILD)/unit_size.log)
+	python3 scripts/unit_size.py $(BUILD)/unit_stat.json doc/unit_size.rst --flat $(BUILD)/synth_stat.txt \
+	  --macro-liberty $(foreach master,fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
 
 # ----------------------------------------------------------------------------
 # Floorplan: outline, macros, pins, scan swap, taps and grid
