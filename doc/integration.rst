@@ -10,20 +10,26 @@ sighet-txs transform search: integration
 ========
 
 ``sighet_txs`` is one flat hard block in ASAP7 with two clocks, two resets
-and five SRAM macros inside. The core is 222.048 x 185.760 um and the die
-226.368 x 190.080 um in the present floorplan. The outline follows each
-synthesis until RTL freeze and is fixed from then on. The encoder uses four instances for 4K60 luma. The function, clocks
-and floorplan are given in the specification, and every port, packet and
-register in the interface specification.
+and five SRAM macros inside. The die is 236.736 x 198.720 um and the core
+232.416 x 194.400 um, fixed at RTL freeze (commit ``926cf76``). The encoder
+uses four instances for 4K60 luma. The function, clocks and floorplan are
+given in the specification, and every port, packet and register in the
+interface specification.
+
+The block is not signed off. Figures below that name run 15 come from its
+final database (``runs/15_route_repair_vt_eco.rst``), which was built from
+the synthesis before ``9fb2c1d``. The next complete rebuild replaces
+them.
 
 2. Ports and budgets
 ====================
 
 The ports are grouped by interface, with one edge and one budget each. The
-groups are given below. A budget is the delay outside the block, taken from
-the mean clock arrival at the block's port registers, and it applies to the
-interface's inputs and outputs alike. Every port is timed against registers
-of its own clock inside the block, and the minimum delay outside is 0.
+groups are given below. A budget is the delay outside the block, counted
+from the mean clock arrival at the block's port registers, and it applies
+to the interface's inputs and outputs alike. Every port is timed against
+registers of its own clock inside the block, and the minimum delay outside
+is 0.
 
 =============  ========================================  ======  =====  ==========  =========  ========
 Interface      Ports                                     Edge    Layer  Clock       func       shift
@@ -54,11 +60,34 @@ clock          ``clk``                                   north   M5
 clock          ``apb_pclk``                              north   M5
 =============  ========================================  ======  =====  ==========  =========  ========
 
-Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
-with a 5 fF load. The pin positions along each edge are given in section 7.2
-of the specification. The sign-off holds every port register within 30 ps
-of the mean clock arrival at every corner, so the chip can time a port
-against that mean. This skew has not been measured yet.
+The block's own timing takes every input from a ``BUFx2_ASAP7_75t_R``
+driver and loads every output with 5 fF. The pin positions along each edge
+are given in section 7.2 of the specification.
+
+The worst port slack of each interface in functional mode, from the timing
+reports built on run 15's final database (section 7), is given below. Every
+figure is positive with these budgets, and the setup slack at SS and the
+hold slack at FF are the margins left inside the block.
+
+=============  ============  ============  ============  ============
+Interface      input setup   input hold    output setup  output hold
+               SS (ps)       FF (ps)       SS (ps)       FF (ps)
+=============  ============  ============  ============  ============
+block-in       42.7          12.8          217.6         99.9
+result-out     51.8          23.2          129.2         50.0
+pass-through   48.4          17.8          85.3          32.3
+APB            5,071.1       15.2          5,734.1       45.2
+scan           126.3         23.2          35.4          72.1
+=============  ============  ============  ============  ============
+
+The sign-off holds every port register within 30 ps of the mean register
+clock arrival at every corner, so that the chip can time a port against
+that mean. This is not met yet. In run 15, 118 of the 518 pass-through port
+registers arrived more than 30 ps from the mean at SS (the earliest
+60.4 ps before it) and 1 at FF, while the block-in and result-out port
+registers were within 8.7 ps. The chip should time the pass-through ports
+with the Liberty views of section 7, which carry each port's own arcs, and
+not from the mean.
 
 2.1 Pass-through bus
 --------------------
@@ -85,6 +114,16 @@ Clock         Period      Uncertainty             Relation
 ``clk``       841.7 ps    25 ps setup, 8 ps hold  1.188 GHz, twice the 594 MHz pixel clock
 ``apb_pclk``  10 ns       25 ps setup, 8 ps hold  asynchronous to ``clk``
 ============  ==========  ======================  ==========================================
+
+The clock insertion delays of run 15, mean over the registers as sign-off
+measured them, are given below for the chip's clock tree.
+
+============  ==========  ==========  ==========
+Clock         SS          TT          FF
+============  ==========  ==========  ==========
+``clk``       367.3 ps    268.1 ps    214.0 ps
+``apb_pclk``  185.3 ps    134.6 ps    106.5 ps
+============  ==========  ==========  ==========
 
 Both resets are active low, asserted asynchronously and released inside the
 block through a two-stage synchronizer on their own clock. The rules for the
@@ -117,110 +156,172 @@ The derivation of the 40 ns is in section 4.3 of the specification, and the
 outcome of each reset at the ports in section 6 of the interface
 specification.
 
-4. Hand-off views
-=================
-
-The Makefile builds the views from a clean checkout with the installed tools
-and the ASAP7 platform under ``$FLOW_HOME`` (``/opt/orfs/flow`` by default).
-Every output goes to ``build/sighet_txs/``. The stages that exist are given
-below.
-
-=====================  ===================================  ============================================
-Target                 Output                               Work
-=====================  ===================================  ============================================
-``synth``              ``synth.v``, ``synth_stat.txt``      Yosys synthesis, flops to ``DFFHQNx1``
-``floorplan``          ``floorplan.odb``                    outline, macros, pins, scan swap, taps, grid
-``global_place``       ``global_place.odb``                 timing-driven placement, scan stitching
-``place``              ``place.odb``, ``place.def``,        port buffers, repair, legal placement
-                       ``place_timing.rpt``
-``picture``            ``place.png``                        layout picture with KLayout
-``check-floorplan``                                         floorplan and scan targets of the placement
-``ci-checks``                                               SDC of both modes, macros and supplies
-``ci-flow``            ``build/signoff-early/``             both checks and ``signoff run --early``
-=====================  ===================================  ============================================
-
-The ``ci`` target, which ``.ci/run`` calls, and the ``signoff`` target are
-not defined yet. The views for the chip are listed below. None of them is
-built yet.
-
-=====================  ==========================================================
-View                   State
-=====================  ==========================================================
-GDS                    not built, the clock-tree, routing and finish stages are
-                       not written
-LEF                    not built
-Liberty, by corner     not built
-final netlist          not built (``synth.v`` is the synthesized netlist)
-SPEF                   not built
-SDC                    not built as a hand-off file. ``constraints/func.sdc``
-                       and ``constraints/shift.sdc`` call ``at_mean_arrival``
-                       from the sign-off installation, so a hand-off SDC must
-                       be written out with the port delays resolved.
-=====================  ==========================================================
-
-5. Supplies and IR drop
+4. Supplies and IR drop
 =======================
 
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
 straps, 0.4 um wide in VDD and VSS pairs at a pitch of 10.8 um across the
-whole core, and the chip's grid must connect to every strap. The IR limit of
-2% per rail is shared between the levels, because their drops add. The
-block's 2% (12.6 mV at 0.63 V) is its own static drop from its M9 straps to
+whole core, 22 straps of each net. The chip's grid must connect to every
+strap, from above or with M9 straps of its own laid exactly over them,
+because the abstract obstructs the rest of M9 (section 7). M8 is used
+inside the block over the macros only, and M1 to M7 carry the block's
+signals.
+
+The IR limit of 2% per rail is shared between the levels, because their
+drops add. The block's share is its own static drop from its M9 straps to
 the cell rails, so the chip's drop to the straps comes on top of it and is
 budgeted by the chip. The block's drop is taken at the power of the
-testbench's workload, with each SRAM counted at 1.5 mW. Neither the power
-nor the drop has been measured yet. M8 is used inside the block over the
-macros only, and M1 to M7 carry the block's signals.
+testbench's workload, with each SRAM counted at 1.5 mW. The figures of
+run 15's sign-off at TT are given below. They are estimates, because the
+SRAM power is not from a characterized view.
 
-6. Scan
+=======================  ==================  =================
+Figure                   Run 15              Limit
+=======================  ==================  =================
+power, workload          101.8 mW
+static drop, VDD         5.54 mV (0.79%)     2% of the supply
+static drop, VSS         8.37 mV (1.20%)     2% of the supply
+=======================  ==================  =================
+
+5. Scan
 =======
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
-0 to 14 shift on ``clk`` and hold 1155 or 1156 flops each, and chain 15 shifts
-on ``apb_pclk`` and holds 406 flops (present placement, ``make global_place``).
-The lengths change with each placement. Every flop is on a chain except the
-four flops of the two reset synchronizers.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. In run 15 the
+``clk`` chains held 1,569 or 1,570 flops each and chain 15 held 410, and
+every chain was flushed on the final netlist. The lengths follow each
+placement. Every flop is on a chain except the four flops of the two reset
+synchronizers.
 
 For shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz
 from their own ports, and both resets are held inactive. ``scan_en`` opens
 every clock gate, and ``test_mode`` bypasses the reset synchronizers so that
 the resets act straight from their ports. In functional mode both are 0.
+Note that OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so an OpenSTA session in shift mode leaves the gated
+registers untimed.
 
-7. Timing exceptions
+6. Timing exceptions
 ====================
 
 Each mode has its own SDC, ``constraints/func.sdc`` and
-``constraints/shift.sdc``. The exceptions that they carry are given below.
+``constraints/shift.sdc``, arranged by clock and interface. The exceptions
+that they carry are given below, each with the reason written above it in
+the SDC. The hand-off copies of section 7 carry the same commands and
+comments.
 
-====================================  =========================  ===============================================
-Exception                             Value                      Reason
-====================================  =========================  ===============================================
-``set_case_analysis`` on ``scan_en``  0 in func, 1 in shift      fixes the mode
-and ``test_mode``
-``set_max_delay`` from ``rst_n``      one ``clk`` period,        asserted at any time, released through the
-                                      hold check removed         synchronizer in func, straight from the port
-                                                                 in shift
-``set_max_delay`` from                one ``apb_pclk`` period,   the same on the APB side
-``apb_presetn``                       hold check removed
-``set_max_delay`` between ``clk``     one ``clk`` period in      the clocks are asynchronous, and every
-and ``apb_pclk``, both ways           func, 10 ns in shift,      crossing ends on a synchronizer or on data held
-                                      hold check removed         until a synchronized handshake arrives
-====================================  =========================  ===============================================
+=======================================  =======================  =======================  =================================================
+Exception                                func                     shift                    Reason
+=======================================  =======================  =======================  =================================================
+``set_case_analysis`` on ``scan_en``     0                        1                        fixes the mode
+``set_case_analysis`` on ``test_mode``   0                        1                        keeps the reset synchronizers in the reset paths
+                                                                                           in func, bypasses them in shift
+``set_max_delay -ignore_clock_latency``  1,683.4 ps (two core     10 ns                    asserted at any time, released through the
+from ``rst_n``                           periods)                                          synchronizer in func and straight from the port
+                                                                                           in shift. In func its input delay counts from
+                                                                                           the mean clock arrival, which the bound ignores,
+                                                                                           so one period covers that arrival and the
+                                                                                           budget, and one the path
+``set_false_path -hold`` from            both resets              both resets              asynchronous assertion, so no hold relation
+``rst_n`` and ``apb_presetn``
+``set_max_delay -ignore_clock_latency``  10 ns                    10 ns                    the same on the APB side, within one APB period
+from ``apb_presetn``
+``set_max_delay -ignore_clock_latency``  841.7 ps                 10 ns                    the clocks are asynchronous and every crossing
+between ``clk`` and ``apb_pclk``, both                                                     ends on a synchronizer or on data held stable
+ways                                                                                       until a synchronized handshake arrives, so each
+                                                                                           path is bounded to the shorter period
+``set_false_path -hold`` between         both ways                both ways                crossings have no common edge
+``clk`` and ``apb_pclk``
+=======================================  =======================  =======================  =================================================
 
-The SDC also derates every cell and net by 5% early and late, and the SRAM
+Both SDCs also derate every cell and net by 5% early and late, and the SRAM
 arcs by 10%, because the macros have a typical view only.
 
-8. Open items
-=============
+7. Hand-off views
+=================
 
-The items below are open for integration.
+``make views`` builds the views from the final database into
+``build/sighet_txs/views``, with the installed tools and the ASAP7 platform
+under ``$FLOW_HOME`` (``/opt/orfs/flow`` by default). ``make signoff``
+builds the same views, with the sign-off run between the views and their
+index. The views are never committed. The views, and how each is made, are
+listed below.
 
-- The synthesis before the second 8x8 banks had 114,421 cells, 2.3 times
-  the estimate of 50,000, and the outline is sized from each synthesis
-  until RTL freeze.
-- The worst setup slack after placement is -345.8 ps at SS with ideal
-  clocks (runs/05).
-- The clock-tree, routing and finish stages and every hand-off view are not
-  built yet.
-- Power, IR drop, port-register skew, fanout and the SLVT share are not
-  measured yet.
+====================================  ======================================================================
+File                                  Made by
+====================================  ======================================================================
+``sighet_txs.gds``                    the finish stage's DEF streamed with the kit's cell layouts by the
+                                      platform's ``def2stream.py``, with the fakeram macros as empty cells
+``sighet_txs.lef``                    ``write_abstract_lef -bloat_occupied_layers`` in the finish stage
+``sighet_txs.v``                      ``write_verilog`` of the final database, without taps, fill and decap
+``sighet_txs.spef``                   ``extract_parasitics`` with the kit's rules, which hold one model, so
+                                      one file serves SS, TT and FF
+``func.sdc``, ``shift.sdc``           ``flow/views_sdc.tcl``: the mode's SDC with the sign-off helper
+                                      replaced by the register clock pins it chose on the final database,
+                                      with SS, TT and FF loaded, so the file reads without the sign-off
+                                      installation
+``sighet_txs_SS.lib``, ``_TT``,       ``flow/timing_model.tcl``: ``write_timing_model`` in functional mode,
+``_FF``                               one corner a session, from the hand-off SDC without its driving cells
+``timing/MODE_CORNER.rpt``            ``flow/views_timing.tcl``: worst slacks, port slack by interface,
+                                      the worst paths and each interface's worst port paths, one corner a
+                                      session, from the hand-off SDC
+``latency.rpt``                       ``tests/latency/run.sh`` on the RTL and on the final netlist
+``check.rpt``                         ``scripts/check_views.py``
+``README``                            ``scripts/views_readme.py``: the index, with the power and IR figures
+                                      of the last sign-off run when it was made on the same database
+====================================  ======================================================================
+
+The check compares the LEF, GDS, Liberty and SPEF ports with the netlist's
+(names, directions and count), the LEF size and GDS outline with the die,
+each GDS label with its LEF pin shape, and the Liberty arcs of 14 ports at
+each corner with the block's own paths, timed without derates in the same
+session, within 2 ps. It also requires each clock-to-output arc to be
+longest at SS and shortest at FF, which a view written with several
+corners loaded in one session would break, because it takes the slow
+corner's delays. A driving cell on the clock port adds its delay to every
+arc. The Liberty views that run 15 wrote kept the driving cell
+(``set_drive 0`` does not remove one). Against the present views of the
+same database, their clock-to-output arcs at SS were 66 to 85 ps longer,
+their setup arcs 42 to 62 ps shorter and their hold arcs 44 to 66 ps
+longer, so they were optimistic for setup at the chip, and the check fails
+them at every corner.
+The check leaves the geometry beyond pins and outline to sign-off, and does
+not check the clock tree arcs of the clock pins or the ``rst_n`` recovery
+arc. It was seen to fail on an abstract without the ``bi_valid`` pin
+(``tests/views/drop_lef_pin.py``) and on an FF view replaced by the SS
+view.
+
+The worst slacks of the timing reports built on run 15's final database are
+given below, from the hand-off SDC, one corner a session. Paths through the
+macros rest on their typical view and are estimates.
+
+=======  ======  ============  ===========
+Mode     Corner  setup (ps)    hold (ps)
+=======  ======  ============  ===========
+func     SS      +22.5         +13.5
+func     TT      +132.9        +11.2
+func     FF      +171.8        +0.5
+shift    SS      +6,071.1      +23.2
+shift    TT      +6,343.8      +14.8
+shift    FF      +6,491.2      +6.9
+=======  ======  ============  ===========
+
+8. Known limits
+===============
+
+The views have the limits below.
+
+- The fakeram macros have a typical view only. Timing through them is
+  derated by 10%, and power and IR drop rest on that view and on 1.5 mW
+  counted for each macro, so every figure through the macros is an
+  estimate.
+- OpenSTA sets the SDC's derates, port delays and port loads aside while it
+  builds a timing model, so the Liberty views carry no derate, and they are
+  written with ideal input edges. The chip applies its own derate and
+  drivers. VDD and VSS appear in them as plain inputs without arcs.
+- The abstract obstructs M1 to M9 over the whole outline, so the chip
+  routes no signal over the block.
+- The block is not signed off: clocks (port-register skew and one clock-pin
+  slew on the pass-through leaves), routing (two M3 spacing markers) and
+  rtl (the equivalence of the final netlist to the RTL) stand open in
+  ``signoff/pending``.

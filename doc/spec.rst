@@ -1026,8 +1026,8 @@ starting utilization. The area counts every standard cell of the synthesized
 netlist, with each flop at the area of the scan flop ``SDFHx1`` (0.3645 um2)
 that replaces ``DFFHQNx1`` (0.2916 um2) in the floorplan stage, plus the five
 macros. ``flow/floorplan.tcl`` computes the outline from the netlist, and the
-figures below are from the log of ``make floorplan`` on the present synthesis
-(section 11).
+figures below are from the log of ``make floorplan`` on the synthesis at RTL
+freeze.
 
 ==================================================  ========================
 Item                                                Value
@@ -1252,31 +1252,46 @@ and launching scan flops to RVT. Leakage recovery to RVT has not been run.
 11. Size
 ========
 
-The synthesis of the frozen RTL (``make synth``, ``LANES`` = 4) gave the
-figures below, from ``synth_stat.txt`` and the floorplan log. The first
-synthesis, on the first RTL that elaborated with the schedule package, gave
-116,979 cells and 17,963 flops. The pipeline stages added for timing (R16 in
-the review table) account for most of the growth since.
+The present synthesis (``make synth`` at commit ``aa35a8b``, ``LANES`` = 4)
+gave the figures below, from ``synth_stat.txt``. The outline of section 7
+was sized from the synthesis at RTL freeze, which had 124,074 cells and
+22,721 flops. Since then the synthesis steps have changed only in how
+register arrays are mapped and in keeping registers whose input is constant
+(``44685b3``, ``dc9cb8e``, ``9fb2c1d``).
 
 =======================================  ================
 Item                                     Value
 =======================================  ================
-cells, macros included                   124,074
-flops (``DFFHQNx1``)                     22,721
+cells, macros included                   122,960
+flops (``DFFHQNx1``)                     22,670
 flops with asynchronous reset            4
 clock gates (``ICGx1``)                  92
 macros                                   5
-area, Liberty, macros included           22,119.3 um2
-of which sequential                      6,627.0 um2
-standard cells, LEF area                 17,303.4 um2
+area, Liberty, macros included           22,021.5 um2
+of which sequential                      6,612.1 um2
 =======================================  ================
 
-The planning estimate was 50,000 cells and about 7,000 um2 of standard cells.
-The synthesis is 2.5 times the cell estimate and 2.5 times the area. The
-sign-off's size bar is 1.5 times its setting of 100,000 cells, so the
-netlist is within it. The netlist is flat, and only the flops keep their
-unit's name after mapping, so the cells of each unit have not been counted.
-Placement adds register copies for the fanout target (section 12).
+The flat netlist keeps a unit's name only on its flops, so the cells are
+counted by unit in a second synthesis that keeps the hierarchy and is used
+for nothing else (``make unit-size``, which writes ``doc/unit_size.rst``).
+
+.. include:: unit_size.rst
+
+The planning estimate was 50,000 cells and about 7,000 um2 of standard
+cells. The netlist has about 2.5 times that count and 2.5 times that area
+(17,205.7 um2 of standard cells by Liberty), and the table shows where. Its
+22,674 flops alone are 45% of the estimated count, and at 6,612 um2 they
+take almost the whole estimated area. About 4,900 of them are the
+transpose banks, and most of the others are the pipeline stages of the
+engines, the quantizer and the decision unit: each 16x16 multiply and each
+12-bit rotation takes two stages, and review row R16 split four more
+paths. The inverse unit is the largest (28.5% of the cells), because its
+dequantizer multiplies every lane and its kernels carry the exact
+intermediate widths and clamps of the AV1 specification. The forward
+engine, the inverse unit and the decision unit together hold 61% of the
+cells. The sign-off's size bar is 1.5 times its setting of 100,000 cells,
+so the netlist is within it. Placement adds register copies for the fanout
+target (section 12).
 
 ``LANES`` is set after the first synthesis to the value in the accepted range
 of 2 to 8 whose cell count comes nearest 50,000. ``LANES`` = 8 is excluded,
@@ -1289,7 +1304,7 @@ pointing to a copy of ``txs_pkg.sv`` with ``LANES`` = 2.
 =====================================  ==================  =================
 Figure                                 ``LANES`` = 4       ``LANES`` = 2
 =====================================  ==================  =================
-cells                                  124,074             not measured
+cells                                  122,960             not measured
 leaf turnaround, cycles (bound)        102 (104)           166 (208)
 block length, slots (period)           573 (576)           1068 (1152)
 block length at four-lane scale        573                 534
@@ -1297,9 +1312,9 @@ block length at four-lane scale        573                 534
 
 ``LANES`` stays at 4. The forward engine is written for four lanes and stops
 elaboration for any other value, so no netlist at 2 lanes exists and the rule
-has been applied to one measured point only. At 2 lanes the schedule meets
-both scaled bounds, but each block takes twice the cycles, so 4K60 would need
-twice the instances.
+has been applied to one measured point only. The 2-lane netlist remains
+open. At 2 lanes the schedule meets both scaled bounds, but each block takes
+twice the cycles, so 4K60 would need twice the instances.
 
 12. Register replication
 ========================

@@ -130,7 +130,10 @@ and constraint checks and sign-off's early run.
 `build/sighet_txs/views`), runs `signoff run signoff/sighet_txs.toml` whole,
 and then the project's own checks: `check-floorplan`, `check-fanout`,
 `check-vt`, `report-clock`, `check-fourstate`, `check-scan` and
-`check-latency`.
+`check-latency`. `make views` builds the views alone, with their check and
+the latency report; `doc/integration.rst` lists them. `make unit-size`
+counts the cells of each unit in a synthesis with the hierarchy kept and
+rewrites `doc/unit_size.rst`.
 
 ## Documents
 
