@@ -71,6 +71,9 @@ class Leaf:
     def move(self, net):
         self.terminal.connect(net)
 
+    def within(self, cone):
+        return isinstance(self.terminal, odb.dbITerm) and self.terminal.getInst().getId() in cone
+
 
 class Tree:
     """A flop's output net, the buffers and inverters under it, and its leaves."""
@@ -148,6 +151,7 @@ class Replicator:
         self.first_loads = {}
         self.clone_total = 0
         self.inverter_total = 0
+        self.held_total = 0
 
     def unique(self, base, finder):
         name = base
@@ -199,16 +203,34 @@ class Replicator:
         self.clone_total += 1
         return copy
 
-    def replicate(self, flop, tree):
+    def replicate(self, flop, tree, cone=None):
         original = self.group.get(flop.getName(), flop.getName())
         self.first_loads.setdefault(original, tree.load_count())
 
+        # Loads in the data logic of copied flops stay on the original where
+        # they fit. The rtl check found no RTL partner for the copies of the
+        # u_decide write enables while their data logic read another copy.
         counted = [leaf for leaf in tree.leaves if leaf.counted]
-        clusters = bisect(counted, LOAD_LIMIT)
-        home = centre(flop.getBBox())
-        nearest = min(range(len(clusters)),
-                      key=lambda index: math.dist(home, centroid(clusters[index])))
-        clusters[0], clusters[nearest] = clusters[nearest], clusters[0]
+        held = []
+        if cone is not None and flop.getName() not in self.group:
+            held = [leaf for leaf in counted if leaf.within(cone)]
+            if len(held) > LOAD_LIMIT:
+                print(f"replicate.py: {plain(original)} has {len(held)} loads in copied data logic, not held")
+                held = []
+        self.held_total += len(held)
+        rest = [leaf for leaf in counted if leaf not in held]
+
+        clusters = bisect(rest, LOAD_LIMIT) if rest else []
+        if clusters:
+            home = centre(flop.getBBox())
+            nearest = min(range(len(clusters)),
+                          key=lambda index: math.dist(home, centroid(clusters[index])))
+            clusters[0], clusters[nearest] = clusters[nearest], clusters[0]
+        if held:
+            if clusters and len(held) + len(clusters[0]) <= LOAD_LIMIT:
+                clusters[0] = held + clusters[0]
+            else:
+                clusters.insert(0, held)
         clusters[0] += [leaf for leaf in tree.leaves if not leaf.counted]
 
         # Copies and their output nets, loads moved off the old tree
@@ -254,6 +276,29 @@ def survey(block):
     return trees
 
 
+def data_cone(flops):
+    """The flops, and the logic between their data pins and the flops or ports before them."""
+    cone = {flop.getId() for flop in flops}
+    pending = [iterm.getNet() for flop in flops for iterm in flop.getITerms()
+               if iterm.isInputSignal() and iterm.getNet() is not None
+               and iterm.getMTerm().getSigType() != "CLOCK" and iterm.getMTerm().getName() not in SCAN_PINS]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getId() in cone or is_flop(inst.getMaster()) or inst.getMaster().isBlock():
+                continue
+            cone.add(inst.getId())
+            pending += [pin.getNet() for pin in inst.getITerms() if pin.isInputSignal() and pin.getNet() is not None]
+    return cone
+
+
 def main():
     started = time.time()
     database = sys.argv[1]
@@ -283,9 +328,15 @@ def main():
                 work.append(name)
         if not work:
             break
+
+        # Data logic of every flop copied so far or now
+        copied = [trees[name][0] for name in work] + \
+                 [block.findInst(name) for name in replicator.first_loads if name not in work]
+        cone = data_cone([flop for flop in copied if flop is not None])
+
         pairs = []
         for name in work:
-            pairs += replicator.replicate(*trees[name])
+            pairs += replicator.replicate(*trees[name], cone)
 
         # Inputs join only after every tree of the pass is rebuilt, because a
         # data net of one flop may be an old net of another flop's tree
@@ -311,7 +362,8 @@ def main():
     over_before = sum(1 for count in before.values() if count > LOAD_LIMIT)
     print(f"replicate.py: {over_before} flops over {LOAD_LIMIT} loads before, {len(left)} after, "
           f"{len(replicator.first_loads)} registers copied, {replicator.clone_total} copies and "
-          f"{replicator.inverter_total} inverters added, {time.time() - started:.0f} s")
+          f"{replicator.inverter_total} inverters added, {replicator.held_total} loads held on originals, "
+          f"{time.time() - started:.0f} s")
 
     session.write(database)
 
