@@ -18,6 +18,12 @@ from session import Session  # noqa: E402
 # buffers and moves of electrical repair and legal placement
 LOAD_LIMIT = 28
 
+# A register whose loads in copied data logic do not fit in one group stays
+# uncopied while it is within the specification's fanout limit (section 12).
+# A copy of it leaves the rtl check without a partner for the flops whose data
+# logic reads it.
+FANOUT_LIMIT = 32
+
 # Buffers, hold buffers and inverters pass a flop's loads on to the flop
 TRANSPARENT = re.compile(r"^(BUF|HB\d|INV|CKINVDC)x")
 INVERTING = re.compile(r"^(INV|CKINVDC)x")
@@ -152,6 +158,7 @@ class Replicator:
         self.clone_total = 0
         self.inverter_total = 0
         self.held_total = 0
+        self.uncopied = {}
 
     def unique(self, base, finder):
         name = base
@@ -205,7 +212,6 @@ class Replicator:
 
     def replicate(self, flop, tree, cone=None):
         original = self.group.get(flop.getName(), flop.getName())
-        self.first_loads.setdefault(original, tree.load_count())
 
         # Loads in the data logic of copied flops stay on the original where
         # they fit. The rtl check found no RTL partner for the copies of the
@@ -214,9 +220,14 @@ class Replicator:
         held = []
         if cone is not None and flop.getName() not in self.group:
             held = [leaf for leaf in counted if leaf.within(cone)]
+            if len(held) > LOAD_LIMIT and len(counted) <= FANOUT_LIMIT:
+                self.uncopied[original] = len(counted)
+                return []
             if len(held) > LOAD_LIMIT:
                 print(f"replicate.py: {plain(original)} has {len(held)} loads in copied data logic, not held")
                 held = []
+        self.uncopied.pop(original, None)
+        self.first_loads.setdefault(original, tree.load_count())
         self.held_total += len(held)
         rest = [leaf for leaf in counted if leaf not in held]
 
@@ -324,6 +335,8 @@ def main():
                 kept[name] = "synchronizer stage"
             elif tree.clocked:
                 kept[name] = "drives a clock pin"
+            elif name in replicator.uncopied and counts[name] <= FANOUT_LIMIT:
+                kept[name] = f"loads in copied data logic, within {FANOUT_LIMIT}"
             else:
                 work.append(name)
         if not work:
@@ -352,6 +365,8 @@ def main():
     for original in sorted(replicator.first_loads, key=lambda name: -replicator.first_loads[name]):
         print(f"replicate.py: {plain(original)} {replicator.first_loads[original]} loads -> "
               f"{members[original] + 1} copies")
+    for name in replicator.uncopied:
+        kept.setdefault(name, f"loads in copied data logic, within {FANOUT_LIMIT}")
     for name in left:
         reason = kept.get(name, f"still over after {PASS_LIMIT} passes")
         print(f"replicate.py: {plain(name)} kept at {after[name]} loads ({reason})")
@@ -363,6 +378,7 @@ def main():
     print(f"replicate.py: {over_before} flops over {LOAD_LIMIT} loads before, {len(left)} after, "
           f"{len(replicator.first_loads)} registers copied, {replicator.clone_total} copies and "
           f"{replicator.inverter_total} inverters added, {replicator.held_total} loads held on originals, "
+          f"{len(replicator.uncopied)} registers left uncopied, "
           f"{time.time() - started:.0f} s")
 
     session.write(database)
