@@ -1338,6 +1338,15 @@ electrical repair. On the frozen RTL the script copied 411 flops into 1,240
 copies with 1,124 inverters, and ``scripts/check_fanout.py`` then found a
 worst of 28 loads on the placed database (runs/11).
 
+One exception keeps the netlist comparable with the RTL. A register whose
+copy would feed the data logic of other copied flops pairs with no RTL
+register in the rtl check of sign-off, and every flop behind it is then
+reported different (1,179 registers in run 16). Such loads stay on the
+original wherever they fit in 28. A register with more of them is left
+uncopied if its whole load count is within 32. In the placed database of
+``481b954`` this left one register, ``u_decide.s1_tag[8]_reg``, at 30 loads,
+and the rtl check then found no register different.
+
 A copy stands at its loads, so the net at its data input is long. Placing
 copies halfway between the flop and its loads recovered 95 ps of setup slack
 on a trial placement of an earlier netlist, and is not applied yet.
