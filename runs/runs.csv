@@ -30,3 +30,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 15_route_repair_vt_eco,detail_route,,,,,2,,,27 passes; 1 h 49 min at 12 threads; 47.7 GB peak; 900678 um; same 2 markers as run 14
 15_route_repair_vt_eco,eco,22.5,,-2.1,,,,,extracted before swaps (FF hold); 0 setup and 2 hold swaps (to RVT); no route
 15_route_repair_vt_eco,signoff,22.5,0,0.5,,2,22064,147064,whole run SIGNOFF FAIL: failed clocks (one register's leaf; not yet pending); open rtl and routing; slack and electrical pass
+16_closure_baseline,place,-108.8,-7717.1,12.3,,,,136419,clean checkout of main (aa35a8b); 418 registers copied into 1201 copies; core 231.984 um wide from this synthesis
+16_closure_baseline,cts,-128.5,-128.5,9.2,,,,150128,one scan input behind 33 rebuffer cells in a row; taken out at the global route (b51e192)
+16_closure_baseline,global_route,9.0,0.0,9.7,0,,,150095,2 min 36 s with 10 extra iterations; M7 0.32%; 104 slew and 263 setup buffers; 361 hold buffers
+16_closure_baseline,detail_route,,,,,0,,,8 passes; 2 h 0 min at 12 threads; 47.2 GB peak; 895560 um; 1449875 vias
+16_closure_baseline,eco,22.3,,2.2,,,,150824,extracted; 0 setup and 9 hold swaps; FF hold +0.8 to +2.2 ps
+16_closure_baseline,signoff,22.3,0,2.2,,0,21940,146034,whole run SIGNOFF FAIL: routing and clocks pass (pending rows to remove); open rtl (1179 registers behind copies); IR 0.96%; 101.4 mW
