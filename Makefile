@@ -56,7 +56,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 # ----------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/session.py flow/macros.py \
-  flow/pins.py flow/scan_swap.py flow/power_grid.tcl
+  flow/pins.py flow/scan_swap.py flow/power_grid.tcl flow/grid_vias.py
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 	@$(STAMP) --sections Design Floorplan "Power grid" --files $(FLOORPLAN_INPUTS)
@@ -68,7 +68,8 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call run,$(ODB_PYTHON) flow/pins.py $(BUILD)/floorplan_work.odb,$(BUILD)/floorplan.log)
 	$(call run,$(ODB_PYTHON) flow/scan_swap.py $(BUILD)/floorplan_work.odb,$(BUILD)/floorplan.log)
 	$(call run,$(OPENROAD) flow/power_grid.tcl,$(BUILD)/floorplan.log)
-	@grep -E "^Outline|^macros.py|^pins.py|^scan_swap.py" $(BUILD)/floorplan.log
+	$(call run,$(ODB_PYTHON) flow/grid_vias.py rails $(BUILD)/floorplan.odb,$(BUILD)/floorplan.log)
+	@grep -E "^Outline|^macros.py|^pins.py|^scan_swap.py|^grid_vias.py" $(BUILD)/floorplan.log
 
 # ----------------------------------------------------------------------------
 # Placement: global, scan stitching, repair and legal placement
@@ -145,7 +146,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run,EXTRACT_DB=$(BUILD)/detail_route.odb EXTRACT_SPEF=$(BUILD)/detail_route.spef \
 	  $(OPENROAD) flow/extract.tcl,$(BUILD)/eco.log)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log)
-	$(call run,$(ODB_PYTHON) flow/grid_vias.py $(BUILD)/eco.odb,$(BUILD)/eco.log)
+	$(call run,$(ODB_PYTHON) flow/grid_vias.py macros $(BUILD)/eco.odb,$(BUILD)/eco.log)
 	@grep -E "^eco:|^vt_repair|^grid_vias.py" $(BUILD)/eco.log
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE

@@ -1212,6 +1212,15 @@ and the pitch of 10.8 um still puts at least one VDD and VSS pair over every
 rows a horizontal M8 strap would cover whole rails of the other net, which
 would then have no way up to M9. Signals route on M1 to M7.
 
+The M3 pads of the V2 and V3 arrays in these stacks are cut to 24 nm across
+the rail, the height of the V3 cut, by ``flow/grid_vias.py`` in the
+floorplan stage. pdngen builds the arrays from the kit's single-cut vias and
+leaves a 34 nm pad, so that a signal via on the M2 track next to the rail,
+45 nm from its centre, lands its 28 nm M3 pad 14 nm away, where M3 needs
+18 nm. The scan-enable pin of ``SDFHx1`` is an M2 bar on that track beside
+VSS, and under a strap the detailed router had no legal via up from it
+(the two M3 markers of runs 14 and 15). With 24 nm pads the gap is 19 nm.
+
 The block is fed over its M9 straps, which are its supply pins. In the chip
 the drops of the levels add, so the IR limit is shared between them. The
 chip's grid connects to the block's M9 straps, and its share of the drop ends
