@@ -22,9 +22,14 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Layer assignment by wire resistance and slack. By default the router puts
+# each segment on the lowest layer with room, and M7 carried 0.3% of its
+# capacity because M3 and M5 never fill; this way long and critical nets
+# rise to M6 and M7.
 global_route \
   -congestion_iterations 100 \
   -congestion_report_file $build_dir/global_route_congestion.rpt \
+  -resistance_aware \
   -verbose
 
 puts "global_route: before repair, worst setup slack [format %.1f [sta::worst_slack -max]] ps,\

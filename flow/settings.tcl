@@ -351,8 +351,13 @@ set eco_hold_margin  2.0
 
 # Routing resources held back from the global router, by layer. The lowest
 # layers lose tracks to pin access, the M2 rails and the strap via stacks,
-# which the global router does not see, so they are held back most.
-set route_adjustment {M2 0.6 M3 0.55 M4 0.35 M5 0.1 M6 0.1 M7 0.1}
+# which the global router does not see, so they are held back most. M6 is
+# the one horizontal layer of the clock (M5 to M7, double spacing) and is
+# held back not at all. Any reduction rounds one of its eight or nine tracks
+# off each gcell edge, and at 0.1 the gated clock roots of the transpose
+# banks overflowed it: on run 15's tree the router spent all 100 extra
+# iterations and then dropped the spacing rule of six of them (GRT-0273).
+set route_adjustment {M2 0.6 M3 0.55 M4 0.35 M5 0.1 M6 0.0 M7 0.1}
 # The detailed router's passes are capped so that a run ends within a
 # working session; violations left at the cap stay in its report. It runs
 # alone on the machine, at a pinned thread count of its own.
