@@ -30,3 +30,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 15_route_repair_vt_eco,detail_route,,,,,2,,,27 passes; 1 h 49 min at 12 threads; 47.7 GB peak; 900678 um; same 2 markers as run 14
 15_route_repair_vt_eco,eco,22.5,,-2.1,,,,,extracted before swaps (FF hold); 0 setup and 2 hold swaps (to RVT); no route
 15_route_repair_vt_eco,signoff,22.5,0,0.5,,2,22064,147064,whole run SIGNOFF FAIL: failed clocks (one register's leaf; not yet pending); open rtl and routing; slack and electrical pass
+17_stack_pads_layer_assignment,floorplan,,,,,,,,grid alone on run 16's floorplan; 27470 rail-stack M3 pads cut from 34 and 28 nm to 24 nm; every other grid shape identical
+17_stack_pads_layer_assignment,detail_route_check,,,,,0,,,run 15's routed database with the pads cut; router's checker finds 0 of its 2 markers and none against a supply net
+17_stack_pads_layer_assignment,global_route_trial,,,,0,,,,run 15's tree; M6 adjustment 0; 10 extra iterations and no NDR dropped (flow: 99 + 11 and 6 dropped)
+17_stack_pads_layer_assignment,global_route,5.0,0.0,10.0,0,,,,run 16's tree; M6 adjustment 0 and resistance-aware layers; 9 extra iterations; M7 2.63%; 4 threads 15 min 23 s
