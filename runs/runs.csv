@@ -36,3 +36,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 16_closure_baseline,detail_route,,,,,0,,,8 passes; 2 h 0 min at 12 threads; 47.2 GB peak; 895560 um; 1449875 vias
 16_closure_baseline,eco,22.3,,2.2,,,,150824,extracted; 0 setup and 9 hold swaps; FF hold +0.8 to +2.2 ps
 16_closure_baseline,signoff,22.3,0,2.2,,0,21940,146034,whole run SIGNOFF FAIL: routing and clocks pass (pending rows to remove); open rtl (1179 registers behind copies); IR 0.96%; 101.4 mW
+17_stack_pads_layer_assignment,floorplan,,,,,,,,grid alone on run 16's floorplan; 27470 rail-stack M3 pads cut from 34 and 28 nm to 24 nm; every other grid shape identical
+17_stack_pads_layer_assignment,detail_route_check,,,,,0,,,run 15's routed database with the pads cut; router's checker finds 0 of its 2 markers and none against a supply net
+17_stack_pads_layer_assignment,global_route_trial,,,,0,,,,run 15's tree; M6 adjustment 0; 10 extra iterations and no NDR dropped (flow: 99 + 11 and 6 dropped)
+17_stack_pads_layer_assignment,global_route,5.0,0.0,10.0,0,,,,run 16's tree; M6 adjustment 0 and resistance-aware layers; 9 extra iterations; M7 2.63%; 4 threads 15 min 23 s
