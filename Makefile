@@ -103,11 +103,13 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
 	@$(STAMP) --sections Design Placement Routing "Clock tree" --files $(BUILD)/place.odb \
-	  constraints/func.sdc constraints/shift.sdc flow/cts.tcl flow/shift_hold.tcl flow/cts_report.tcl
+	  constraints/func.sdc constraints/shift.sdc flow/cts.tcl flow/cts_repair.tcl flow/shift_hold.tcl \
+	  flow/cts_report.tcl
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	@rm -f $(BUILD)/cts.log
 	$(call run,$(OPENROAD) flow/cts.tcl,$(BUILD)/cts.log)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,$(BUILD)/cts.log)
 	$(call run,$(OPENROAD) flow/shift_hold.tcl,$(BUILD)/cts.log)
 	$(call run,$(OPENROAD) flow/cts_report.tcl,$(BUILD)/cts.log)
 	@grep -E "^cts:|^shift_hold:" $(BUILD)/cts.log
@@ -219,7 +221,7 @@ check-vt: $(BUILD)/final.odb
 
 # One corner a session, on the extracted parasitics
 report-clock: $(BUILD)/final.odb
-	@for corner in SS FF; do \
+	@for corner in SS TT FF; do \
 	  REPORT_DB=$(BUILD)/final.odb REPORT_CORNER=$$corner REPORT_SPEF=$(BUILD)/$(DESIGN).spef \
 	    REPORT_REGISTERS=$(BUILD)/clock_$$corner.txt \
 	    $(OPENROAD) scripts/report_clock.tcl > $(BUILD)/clock_$$corner.log 2>&1 || \

@@ -1141,11 +1141,14 @@ gated groups            a clock gate whose group arrives earlier than the mean
                         register by more than half a buffer gets one BUFx4
                         (about 22 ps at SS) ahead of its clock pin for each such
                         step
+pass-through branches   the tree below each pass-through gate is built again,
+                        as described below
 constraints             ``constraints/func.sdc`` read again with the tree
                         marked as built, so that the port delays count from the
                         mean arrival
 repair, functional      electrical repair to 15% under the slew limit, then
-                        setup and hold at SS and FF
+                        setup and hold at SS and FF, in a session of its own
+                        (``flow/cts_repair.tcl``)
 repair, shift           hold at SS and FF with ``constraints/shift.sdc`` in a
                         session of its own, for the scan paths
 repair, global route    the functional repairs once more on the global route's
@@ -1185,8 +1188,33 @@ Port registers stand at the four edges, and the port budgets are set from
 the mean clock arrival at the registers. The sign-off holds every port
 register to within 30 ps of that mean at every corner.
 ``scripts/report_clock.tcl`` reports the insertion delay and skew over all
-registers and for the port registers of each interface at SS and FF, one
-corner a session.
+registers and for the port registers of each interface at SS, TT and FF,
+one corner a session.
+
+The 512 data registers of the pass-through hang on the two gates of
+section 4.2, 256 on each. The tree builder
+sizes a gated tree for the bounding box of its registers, and in run 14 the
+stage 2 registers lay along the whole bus path: one net of that tree
+spanned 260 um with eight loads, which gave 77 ps of clock-pin slew at TT
+and an arrival 60 ps before the mean at SS in run 15. The tree stage
+therefore removes the builder's cells below each pass-through gate and
+builds the branch as listed below. The limits are in the clock tree
+section of ``flow/settings.tcl``.
+
+=================  ============================================================
+Part               Construction
+=================  ============================================================
+gate               placed at the middle of the bounding box of its registers,
+                   with a BUFx12f root buffer beside it
+leaves             registers split at the median of the wider side until each
+                   group holds at most 16 registers within 20 um of half
+                   perimeter, each group driven by one BUFx8 at its centroid
+trunk              BUFx12f buffers at the centroids of the leaf groups, four
+                   ways a level, until a buffer drives at most 8 leaves
+balance            BUFx4 buffers ahead of the gate up to the latest leaf, then
+                   ahead of each leaf that is early by more than half a
+                   buffer, measured at SS on the placement estimate
+=================  ============================================================
 
 9. Power grid and IR budget
 ===========================

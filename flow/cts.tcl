@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock tree, SRAM clock pins and timing repair
+# cts.tcl : clock tree, SRAM clock pins and gated branches
 # ============================================================================
 
 source flow/settings.tcl
@@ -80,11 +80,7 @@ set_cell_padding
 detailed_placement
 global_connect
 
-# ----------------------------------------------------------------------------
-# Timing repair on the built tree
-# ----------------------------------------------------------------------------
-
-# Port delays now count from the tree's mean arrival
+# Arrivals from here on as the port budgets count them
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
@@ -95,8 +91,9 @@ estimate_parasitics -placement
 
 # The tree builder balances the clock gates as sinks of their own and their
 # gated groups only coarsely against the free registers. A gate whose group
-# arrives early gets buffers ahead of its clock pin, so that its group, the
-# pass-through stages among them, meets the mean arrival of the registers.
+# arrives early gets buffers ahead of its clock pin, so that its group meets
+# the mean arrival of the registers. The pass-through gates get their own
+# branches below.
 proc gate_of {block iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -132,7 +129,7 @@ proc balance_gates {block corner buffer step} {
     incr count
     set iterm [sta::sta_to_db_pin $pin]
     set gate [gate_of $block $iterm]
-    if {$gate ne {}} {
+    if {$gate ne {} && ![string match $::branch_gates [$gate getName]]} {
       dict lappend groups [$gate getName] $time
     }
   }
@@ -161,14 +158,284 @@ set gate_buffers [balance_gates $block SS $gate_delay_cell $gate_delay_step]
 detailed_placement
 estimate_parasitics -placement
 
-report_clock_skew -setup -digits 1
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-add_hold_margins constraints/func.sdc
-repair_timing -hold -hold_margin $hold_margin
+# ----------------------------------------------------------------------------
+# Pass-through branches
+# ----------------------------------------------------------------------------
 
+# The tree builder gives each gated net a tree of its own over the bounding
+# box of its registers. In run 14 the stage 2 registers lay along the whole
+# bus path, one net of that tree spanned 260 um with eight loads (77 ps of
+# clock-pin slew at TT in run 15), and the group arrived up to 60 ps early at
+# SS. The branches below the pass-through gates are therefore built again:
+# short leaves of bounded fanout at their registers, a trunk of four-way
+# splits from the gate, and delay buffers ahead of the gate and of each early
+# leaf up to the mean register arrival.
+
+# Registers and tree cells below a gate's output
+proc branch_below {net} {
+  set sinks {}
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend sinks $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        error "branch_below: [$inst getName] ([$master getName]) on [$net getName]"
+      }
+    }
+  }
+  return [list $sinks $cells]
+}
+
+# Points {x y item} split at the median of the wider side until each part
+# holds at most count points within a half perimeter of span (um)
+proc split_points {points count span} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $count && $width + $height <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_points [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [split_points [lrange $sorted $half end] $count $span]]
+}
+
+proc centroid {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc place_buffer {block master name x y input} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  if {$input ne {}} {
+    [$inst findITerm A] connect $input
+  }
+  return $output
+}
+
+# Trunk from net down to the leaves {x y leaf_input}, four ways a level
+proc build_trunk {block prefix leaves net} {
+  if {[llength $leaves] <= $::branch_trunk_fanout} {
+    foreach leaf $leaves {
+      [lindex $leaf 2] connect $net
+    }
+    return
+  }
+  set quarters {}
+  foreach half [split_points $leaves [expr {([llength $leaves] + 1) / 2}] 1e9] {
+    lappend quarters {*}[split_points $half [expr {([llength $half] + 1) / 2}] 1e9]
+  }
+  foreach quarter $quarters {
+    if {[llength $quarter] == 1} {
+      [lindex $quarter 0 2] connect $net
+      continue
+    }
+    lassign [centroid $quarter] x y
+    set name ${prefix}_trunk_[incr ::branch_trunk_count]
+    build_trunk $block $prefix $quarter [place_buffer $block $::branch_trunk_buffer $name $x $y $net]
+  }
+}
+
+# One gate's branch; returns its leaf buffers
+proc build_branch {block gate prefix} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_inst [$block findInst $gate]
+  set gated_net [[$gate_inst findITerm GCLK] getNet]
+  lassign [branch_below $gated_net] sinks cells
+
+  # Tree builder's cells below the gate
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        foreach load [$net getITerms] {
+          $load disconnect
+        }
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  # Leaves at their registers
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+  }
+  set leaves {}
+  set fanouts {}
+  set longest 0.0
+  foreach part [split_points $points $::branch_leaf_fanout $::branch_leaf_span] {
+    lassign [centroid $part] x y
+    set name ${prefix}_leaf_[expr {[llength $leaves] + 1}]
+    set net [place_buffer $block $::branch_leaf_buffer $name $x $y {}]
+    set leaf [$block findInst $name]
+    foreach point $part {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect $net
+    }
+    lappend leaves [list $x $y [$leaf findITerm A]]
+    lappend fanouts [llength $part]
+    set longest [expr {max($longest, [half_perimeter [concat $part [list [list $x $y]]]])}]
+  }
+
+  # Gate and root buffer amid the registers, trunk below
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $gate_inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set root [place_buffer $block $::branch_trunk_buffer ${prefix}_root $x $y $gated_net]
+  set ::branch_trunk_count 0
+  build_trunk $block $prefix $leaves $root
+
+  puts [format "cts: branch %s at (%.1f, %.1f) um, %d registers in %d leaves of %d to %d,\
+    longest leaf %.1f um, %d trunk buffers, %d cells of the tree builder removed" \
+    $gate $x $y [llength $sinks] [llength $leaves] [tcl::mathfunc::min {*}$fanouts] \
+    [tcl::mathfunc::max {*}$fanouts] $longest [expr {$::branch_trunk_count + 1}] [llength $cells]]
+  return [lmap leaf $leaves { [lindex $leaf 2] getInst }]
+}
+
+# Mean register arrival of the clock (ps) at one corner, and the arrivals
+# of each leaf's registers
+proc leaf_arrivals {leaves corner} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set total 0.0
+  set register {}
+  dict for {pin corners} $arrivals {
+    set time [expr {1e12 * [dict get $corners $corner]}]
+    set total [expr {$total + $time}]
+    dict set register [sta::sta_to_db_pin $pin] $time
+  }
+  set found {}
+  foreach leaf $leaves {
+    set times {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend times [dict get $register $iterm]
+      }
+    }
+    dict set found [$leaf getName] $times
+  }
+  return [list [expr {$total / [dict size $arrivals]}] $found]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc delay_ahead {block inst_name pin_name count prefix} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [[$inst findITerm $pin_name] getNet]
+    insert_buffer -buffer_cell $::gate_delay_cell -net [$net getName] -load_pins [list $inst_name/$pin_name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  }
+}
+
+# Branches
+set branch_leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match $branch_gates $name]} {
+    regexp {u_(\w+)_gate} $name -> label
+    dict set branch_leaves $name [build_branch $block $name pass_$label]
+  }
+}
+if {[dict size $branch_leaves] == 0} {
+  error "no clock gate matches $branch_gates"
+}
+set_cell_padding
+detailed_placement
+estimate_parasitics -placement
+
+# Delay ahead of each gate, up to its latest leaf
+set all_leaves [concat {*}[dict values $branch_leaves]]
+lassign [leaf_arrivals $all_leaves SS] clock_mean times
+dict for {gate leaves} $branch_leaves {
+  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { mean [dict get $times [$leaf getName]] }]]
+  set count [expr {int(floor(($clock_mean - $latest) / $gate_delay_step + 0.5))}]
+  puts [format "cts: branch %s, latest leaf at %.1f ps against %.1f ps, %d buffers ahead of the gate" \
+    $gate $latest $clock_mean $count]
+  if {$count > 0} {
+    regexp {u_(\w+)_gate} $gate -> label
+    delay_ahead $block $gate CLK $count pass_${label}_gate_delay
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Delay ahead of each early leaf. A buffer adds about one step at SS, but
+# less in a long chain, so the leaves are measured again after each round.
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [leaf_arrivals $all_leaves SS] clock_mean times
+  set added 0
+  dict for {leaf values} $times {
+    set count [expr {int(floor(($clock_mean - [mean $values]) / $gate_delay_step + 0.5))}]
+    if {$count > 0} {
+      delay_ahead $block $leaf A $count ${leaf}_delay_$round
+      incr added $count
+    }
+  }
+  puts "cts: branch balance, round $round, $added leaf delay buffers"
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+lassign [leaf_arrivals $all_leaves SS] clock_mean times
+dict for {gate leaves} $branch_leaves {
+  set offsets {}
+  foreach leaf $leaves {
+    foreach time [dict get $times [$leaf getName]] {
+      lappend offsets [expr {$time - $clock_mean}]
+    }
+  }
+  puts [format "cts: branch %s at SS, registers %+.1f to %+.1f ps (mean %+.1f) from the mean %.1f ps" \
+    $gate [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [mean $offsets] $clock_mean]
+}
+
+set_cell_padding
 detailed_placement
 check_placement -verbose
 global_connect
 
-write_db $build_dir/cts_tree.odb
+write_db $build_dir/cts_built.odb

@@ -26,8 +26,10 @@ set sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "constrain
 if {![file isfile $database]} {
   stop "no database $database"
 }
-if {$corner ni $cts_corners} {
-  stop "corner $corner is not one of $cts_corners"
+# The sign-off times the port registers at the three corners of the kit
+set report_corners {SS TT FF}
+if {$corner ni $report_corners} {
+  stop "corner $corner is not one of $report_corners"
 }
 if {$spef ne "" && ![file isfile $spef]} {
   stop "no SPEF $spef"
