@@ -357,16 +357,14 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc delay_ahead {block inst_name pin_name count prefix} {
+proc delay_ahead {block inst_name pin_name name} {
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $inst_name]
   lassign [$inst getLocation] x y
-  for {set index 1} {$index <= $count} {incr index} {
-    set net [[$inst findITerm $pin_name] getNet]
-    insert_buffer -buffer_cell $::gate_delay_cell -net [$net getName] -load_pins [list $inst_name/$pin_name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-  }
+  set net [[$inst findITerm $pin_name] getNet]
+  insert_buffer -buffer_cell $::gate_delay_cell -net [$net getName] -load_pins [list $inst_name/$pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
 }
 
 # Branches
@@ -385,32 +383,37 @@ set_cell_padding
 detailed_placement
 estimate_parasitics -placement
 
-# Delay ahead of each gate, up to its latest leaf
-set all_leaves [concat {*}[dict values $branch_leaves]]
-lassign [leaf_arrivals $all_leaves SS] clock_mean times
+# Delay ahead of each gate, one buffer at a time while its latest leaf is
+# early by more than half a buffer. A buffer at the gate adds 22 to 32 ps at
+# SS, depending on the wire ahead of it.
 dict for {gate leaves} $branch_leaves {
-  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { mean [dict get $times [$leaf getName]] }]]
-  set count [expr {int(floor(($clock_mean - $latest) / $gate_delay_step + 0.5))}]
-  puts [format "cts: branch %s, latest leaf at %.1f ps against %.1f ps, %d buffers ahead of the gate" \
-    $gate $latest $clock_mean $count]
-  if {$count > 0} {
-    regexp {u_(\w+)_gate} $gate -> label
-    delay_ahead $block $gate CLK $count pass_${label}_gate_delay
+  regexp {u_(\w+)_gate} $gate -> label
+  set count 0
+  while 1 {
+    lassign [leaf_arrivals $leaves SS] clock_mean times
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { mean [dict get $times [$leaf getName]] }]]
+    if {$clock_mean - $latest < $gate_delay_step / 2 || $count == $branch_gate_delays} {
+      break
+    }
+    delay_ahead $block $gate CLK pass_${label}_gate_delay_[incr count]
+    detailed_placement
+    estimate_parasitics -placement
   }
+  puts [format "cts: branch %s, %d buffers ahead of the gate, latest leaf at %.1f ps against %.1f ps" \
+    $gate $count $latest $clock_mean]
 }
-detailed_placement
-estimate_parasitics -placement
 
 # Delay ahead of each early leaf. A buffer adds about one step at SS, but
 # less in a long chain, so the leaves are measured again after each round.
+set all_leaves [concat {*}[dict values $branch_leaves]]
 for {set round 1} {$round <= 3} {incr round} {
   lassign [leaf_arrivals $all_leaves SS] clock_mean times
   set added 0
   dict for {leaf values} $times {
     set count [expr {int(floor(($clock_mean - [mean $values]) / $gate_delay_step + 0.5))}]
-    if {$count > 0} {
-      delay_ahead $block $leaf A $count ${leaf}_delay_$round
-      incr added $count
+    for {set index 1} {$index <= $count} {incr index} {
+      delay_ahead $block $leaf A ${leaf}_delay_${round}_$index
+      incr added
     }
   }
   puts "cts: branch balance, round $round, $added leaf delay buffers"

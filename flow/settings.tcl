@@ -265,14 +265,16 @@ set gate_delay_cell  BUFx4_ASAP7_75t_L
 set gate_delay_step  22.0
 
 # Branches built below the pass-through gates: leaves of at most this many
-# registers within this half perimeter (um), and trunk buffers that split
-# four ways until one drives at most this many leaves
+# registers within this half perimeter (um), trunk buffers that split four
+# ways until one drives at most this many leaves, and at most this many
+# delay buffers ahead of a gate
 set branch_gates        u_pass_through.*
 set branch_leaf_buffer  BUFx8_ASAP7_75t_L
 set branch_leaf_fanout  16
 set branch_leaf_span    20.0
 set branch_trunk_buffer BUFx12f_ASAP7_75t_L
 set branch_trunk_fanout 8
+set branch_gate_delays  6
 
 # The fakeram hold times need about 50 ps at every corner
 set setup_margin     10.0
