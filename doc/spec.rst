@@ -1211,8 +1211,9 @@ leaves             registers split at the median of the wider side until each
                    perimeter, each group driven by one BUFx8 at its centroid
 trunk              BUFx12f buffers at the centroids of the leaf groups, four
                    ways a level, until a buffer drives at most 8 leaves
-balance            BUFx4 buffers ahead of the gate up to the latest leaf, then
-                   ahead of each leaf that is early by more than half a
+balance            BUFx4 buffers ahead of the gate, one at a time while the
+                   latest leaf is early by more than half a buffer, then
+                   ahead of each leaf that is still early by more than half a
                    buffer, measured at SS on the placement estimate
 =================  ============================================================
 

@@ -2,10 +2,11 @@
 # cts_repair.tcl : functional timing repair on the built tree
 # ============================================================================
 
-# The repair runs in a session of its own. In the tree's session, once the
-# pass-through branches had been rebuilt, repair_design stopped with
-# ORD-2018 (a pin that is no longer in the database); on the same database
-# read afresh it runs through.
+# The repair runs in a session of its own. In the tree's session, with the
+# pass-through branches rebuilt and a buffer put ahead of one of their
+# gates, repair_design stopped with ORD-2018 (Pin is not ITerm or BTerm or
+# modITerm) in three trials. On the same database read afresh it runs
+# through.
 source flow/settings.tcl
 set_thread_count $thread_count
 
