@@ -40,3 +40,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17_stack_pads_layer_assignment,detail_route_check,,,,,0,,,run 15's routed database with the pads cut; router's checker finds 0 of its 2 markers and none against a supply net
 17_stack_pads_layer_assignment,global_route_trial,,,,0,,,,run 15's tree; M6 adjustment 0; 10 extra iterations and no NDR dropped (flow: 99 + 11 and 6 dropped)
 17_stack_pads_layer_assignment,global_route,5.0,0.0,10.0,0,,,,run 16's tree; M6 adjustment 0 and resistance-aware layers; 9 extra iterations; M7 2.63%; 4 threads 15 min 23 s
+18_pass_through_branches,cts,-128.5,-128.5,9.2,,,,150078,own pass-through branches on run 16's placement; pt_* within -8.6 to +8.3 ps of the mean at SS; not routed
+18_pass_through_branches,cts_run14_placement,-0.1,,5.3,,,,151248,run 14's placement; pt_* beyond 30 ps at SS from 58 to 0; worst pt_* clock slew at TT 109.4 to 17.5 ps
