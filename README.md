@@ -92,7 +92,8 @@ Main is ahead of run 16 by that replication change, the frozen outline in
 the floorplan stage (`ec33ae0`), the hand-off views and their check, M3
 pads of 24 nm on the rail via stacks, which remove the cause of the two
 markers of runs 14 and 15, and a global route with no M6 adjustment and
-resistance-aware layer assignment (runs/17). The next rebuild runs every
+resistance-aware layer assignment (runs/17), and own clock branches for
+the pass-through port registers (runs/18). The next rebuild runs every
 stage again. The detailed route's memory peak
 (47.2 GB at 12 threads) is above the 40 GB goal.
 
