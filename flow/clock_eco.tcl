@@ -77,7 +77,12 @@ if {[llength $groups] > 0} {
       -load_pins [get_pins $members] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    [$block findNet ${name}_net] setSigType CLOCK
+    # insert_buffer may number the names that it is given
+    set new_net [[sta::sta_to_db_pin [lindex [get_pins $members] 0]] getNet]
+    $new_net setSigType CLOCK
+    set buffer [[$new_net getFirstOutput] getInst]
+    puts [format "clock_eco: %s (%s) drives %s, %d pins" [$buffer getName] \
+      [[$buffer getMaster] getName] [$new_net getName] [llength $members]]
     incr index
   }
   detailed_placement
