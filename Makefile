@@ -92,14 +92,14 @@ $(BUILD)/global_place.stamp: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) --sections $(PLACE_SECTIONS) --files $(BUILD)/floorplan.odb constraints/func.sdc \
 	  flow/global_place.tcl flow/session.py flow/replicate.py flow/scan_stitch.py
 
-# Global placement, then register copies by placed load clusters, then the
-# scan chains, which take in the copies
+# Global placement, then register copies grouped and placed from the placed
+# timing at SS (replicate_mode), then the scan chains, which take in the copies
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	@rm -f $(BUILD)/global_place.log
 	$(call run,$(OPENROAD) flow/global_place.tcl,$(BUILD)/global_place.log)
 	$(call run,$(ODB_PYTHON) flow/replicate.py $(BUILD)/global_place.odb,$(BUILD)/global_place.log)
 	$(call run,$(ODB_PYTHON) flow/scan_stitch.py $(BUILD)/global_place.odb,$(BUILD)/global_place.log)
-	@grep -E "GPL-0003|GPL-0004|GPL-0018|^replicate.py: [0-9]|^scan_stitch.py" $(BUILD)/global_place.log | tail -n 20
+	@grep -E "GPL-0003|GPL-0004|GPL-0018|^replicate.py: ([0-9]|worst|SS|timing)|^scan_stitch.py" $(BUILD)/global_place.log | tail -n 20
 
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
 	@$(STAMP) --sections $(PLACE_SECTIONS) --files $(BUILD)/global_place.odb constraints/func.sdc flow/place.tcl

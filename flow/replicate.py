@@ -1,5 +1,5 @@
 # ============================================================================
-# replicate.py : high-fanout registers copied by placed load clusters
+# replicate.py : high-fanout registers copied from placed timing
 # ============================================================================
 
 import collections
@@ -10,6 +10,7 @@ import sys
 import time
 
 import odb
+import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from session import Session  # noqa: E402
@@ -73,6 +74,7 @@ class Leaf:
         self.polarity = polarity
         self.counted = counted
         self.x, self.y = centre(terminal.getBBox())
+        self.required = None
 
     def move(self, net):
         self.terminal.connect(net)
@@ -142,11 +144,152 @@ def centroid(leaves):
     return (sum(leaf.x for leaf in leaves) / len(leaves), sum(leaf.y for leaf in leaves) / len(leaves))
 
 
+# ----------------------------------------------------------------------------
+# Placed timing
+# ----------------------------------------------------------------------------
+
+class Timer:
+    """Setup timing at SS with placement parasitics, and the delay model of a copy."""
+
+    def __init__(self, session):
+        self.session = session
+        self.timing = openroad.Timing(session.design)
+        self.wire_delay = session.number("replicate_wire_delay")
+        self.clock_to_output = session.number("replicate_clock_to_output")
+        self.steps = int(session.number("replicate_position_steps"))
+        self.slack_target = session.number("replicate_slack_target")
+        self.dbu = None
+
+    def checked(self, command):
+        # evalTclString hands back an error message as a result, so every
+        # command runs under catch and a failure ends the step
+        status = self.session.tcl(f"catch {{{command}}} ::replicate_message")
+        if status != "0":
+            sys.exit(f"replicate.py: {command}: {self.session.tcl('set ::replicate_message')}")
+        return self.session.tcl("set ::replicate_message")
+
+    def views(self):
+        self.checked("read_timing_views $place_flavours $place_corner")
+
+    def constrain(self, block):
+        self.dbu = block.getDbUnitsPerMicron()
+        self.checked("read_sdc constraints/func.sdc")
+        self.checked("source $platform_dir/setRC.tcl")
+        self.checked("set_routing_layers -signal $signal_layer_min-$signal_layer_max "
+                     "-clock $clock_layer_min-$signal_layer_max")
+        if not self.checked("all_clocks").split():
+            sys.exit("replicate.py: no clock in constraints/func.sdc")
+
+    def update(self):
+        self.checked("estimate_parasitics -placement")
+
+    def summary(self):
+        words = self.checked("list [sta::worst_slack -max] [sta::total_negative_slack -max]").split()
+        try:
+            worst, total = (float(word) for word in words)
+        except ValueError:
+            sys.exit(f"replicate.py: setup summary not read: {words}")
+        if not math.isfinite(worst) or abs(worst) > 1e6:
+            sys.exit(f"replicate.py: no timed setup path (worst slack {worst})")
+        return worst, total
+
+    def required(self, terminal):
+        """Setup required time at a pin in ps, or None where no path is timed."""
+        # The API works in seconds and gives an untimed pin a huge value
+        times = []
+        for edge in (openroad.Timing.Rise, openroad.Timing.Fall):
+            slack = self.timing.getPinSlack(terminal, edge, openroad.Timing.Max)
+            if self.timing.isTimeInf(slack) or abs(slack) > 1e-6:
+                continue
+            arrival = self.timing.getPinArrival(terminal, edge, openroad.Timing.Max)
+            times.append((slack + arrival) * 1e12)
+        return min(times) if times else None
+
+    def arrival(self, terminal):
+        times = []
+        for edge in (openroad.Timing.Rise, openroad.Timing.Fall):
+            arrival = self.timing.getPinArrival(terminal, edge, openroad.Timing.Max)
+            if not self.timing.isTimeInf(arrival) and abs(arrival) < 1e-6:
+                times.append(arrival * 1e12)
+        return max(times) if times else None
+
+    def delay(self, first, second):
+        """Estimated delay of a repaired wire between two points in database units."""
+        return self.wire_delay * (abs(first[0] - second[0]) + abs(first[1] - second[1])) / self.dbu
+
+    def load_slack(self, point, leaves):
+        slacks = [leaf.required - self.clock_to_output - self.delay(point, (leaf.x, leaf.y))
+                  for leaf in leaves if leaf.required is not None]
+        return min(slacks) if slacks else None
+
+    def position(self, source, cluster):
+        """Point on the line from the data source to the group centre, as near
+        the group as leaves the smaller of the copy's estimated data slack and
+        worst load slack at the target, or else where that slack is best."""
+        target = centroid(cluster)
+        if source is None or self.load_slack(target, cluster) is None:
+            return target, None, None
+        points = []
+        for step in range(self.steps, -1, -1):
+            fraction = step / self.steps
+            point = (source.x + fraction * (target[0] - source.x), source.y + fraction * (target[1] - source.y))
+            data = source.required - source.arrival - self.delay((source.x, source.y), point)
+            loads = self.load_slack(point, cluster)
+            points.append((min(data, loads), point, data, loads))
+        goal = min(max(entry[0] for entry in points), self.slack_target)
+        chosen = next(entry for entry in points if entry[0] >= goal - 0.5)
+        return chosen[1], chosen[2], chosen[3]
+
+
+class Source:
+    """Where a flop's data input is driven from, with its arrival and required time."""
+
+    def __init__(self, timer, flop):
+        data = [iterm for iterm in flop.getITerms()
+                if iterm.isInputSignal() and iterm.getNet() is not None
+                and iterm.getMTerm().getSigType() != "CLOCK" and iterm.getMTerm().getName() not in SCAN_PINS]
+        self.valid = False
+        if len(data) != 1:
+            return
+        net = data[0].getNet()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] + \
+                  [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if len(drivers) != 1:
+            return
+        self.required = timer.required(data[0])
+        self.arrival = timer.arrival(drivers[0])
+        if self.required is None or self.arrival is None:
+            return
+        self.x, self.y = centre(drivers[0].getBBox())
+        self.valid = True
+
+
+def timing_clusters(leaves, limit, smallest, timer):
+    """Median cuts as bisect, continued below the limit while a load that can
+    meet its required time next to its driver would miss it from the group
+    centre, down to groups of the smallest size."""
+    groups = bisect(leaves, limit)
+    done = []
+    while groups:
+        group = groups.pop()
+        reachable = [leaf for leaf in group
+                     if leaf.required is not None and leaf.required - timer.clock_to_output >= 0]
+        slack = timer.load_slack(centroid(group), reachable)
+        if slack is None or slack >= 0 or len(group) < 2 * smallest:
+            done.append(group)
+            continue
+        groups += bisect(group, math.ceil(len(group) / 2))
+    return done
+
+
 class Replicator:
 
-    def __init__(self, session, block):
+    def __init__(self, session, block, timer=None):
         self.session = session
         self.block = block
+        self.timer = timer
+        self.smallest = int(session.number("replicate_group_min"))
+        self.moved = []
         self.core = session.core()
         database = block.getDataBase()
         self.inverters = [(bound, database.findMaster(name)) for bound, name in INVERTER_SIZES]
@@ -210,7 +353,7 @@ class Replicator:
         self.clone_total += 1
         return copy
 
-    def replicate(self, flop, tree, cone=None):
+    def replicate(self, flop, tree, cone=None, source=None):
         original = self.group.get(flop.getName(), flop.getName())
 
         # Loads in the data logic of copied flops stay on the original where
@@ -231,7 +374,10 @@ class Replicator:
         self.held_total += len(held)
         rest = [leaf for leaf in counted if leaf not in held]
 
-        clusters = bisect(rest, LOAD_LIMIT) if rest else []
+        if self.timer is not None:
+            clusters = timing_clusters(rest, LOAD_LIMIT, self.smallest, self.timer) if rest else []
+        else:
+            clusters = bisect(rest, LOAD_LIMIT) if rest else []
         if clusters:
             home = centre(flop.getBBox())
             nearest = min(range(len(clusters)),
@@ -250,7 +396,14 @@ class Replicator:
         copies = []
         for cluster in clusters[1:]:
             copy = self.clone(flop)
-            self.place(copy, *centroid(cluster))
+            if self.timer is None:
+                self.place(copy, *centroid(cluster))
+            else:
+                point, data, loads = self.timer.position(source, cluster)
+                self.place(copy, *point)
+                if data is not None:
+                    target = centroid(cluster)
+                    self.moved.append((math.dist(point, target) / self.block.getDbUnitsPerMicron(), data, loads))
             net = odb.dbNet_create(self.block, self.unique(f"{copy.getName()}_{output_pin.getMTerm().getName()}",
                                                            self.block.findNet))
             copy.findITerm(output_pin.getMTerm().getName()).connect(net)
@@ -314,13 +467,26 @@ def main():
     started = time.time()
     database = sys.argv[1]
     session = Session()
+    mode = session.text("replicate_mode")
+    if mode not in ("position", "timing"):
+        sys.exit(f"replicate.py: replicate_mode {mode} is neither position nor timing")
+
+    # Setup timing at SS is read in both modes for the log, and groups and
+    # places the copies in timing mode
+    timer = Timer(session)
+    timer.views()
     block = session.read(database)
-    replicator = Replicator(session, block)
+    timer.constrain(block)
+    timer.update()
+    slack_before = timer.summary()
+    replicator = Replicator(session, block, timer if mode == "timing" else None)
 
     # Passes until no flop that may be copied is over the limit
     kept = {}
     before = None
     for index in range(PASS_LIMIT):
+        if index > 0 and mode == "timing":
+            timer.update()
         trees = survey(block)
         counts = {name: tree.load_count() for name, (_, tree) in trees.items() if tree is not None}
         if before is None:
@@ -347,9 +513,21 @@ def main():
                  [block.findInst(name) for name in replicator.first_loads if name not in work]
         cone = data_cone([flop for flop in copied if flop is not None])
 
+        # Required times and data sources are all read before the first edit
+        # of the pass, so that no figure rests on a half-rebuilt netlist
+        sources = {}
+        if mode == "timing":
+            for name in work:
+                flop, tree = trees[name]
+                for leaf in tree.leaves:
+                    if leaf.counted:
+                        leaf.required = timer.required(leaf.terminal)
+                source = Source(timer, flop)
+                sources[name] = source if source.valid else None
+
         pairs = []
         for name in work:
-            pairs += replicator.replicate(*trees[name], cone)
+            pairs += replicator.replicate(*trees[name], cone, sources.get(name))
 
         # Inputs join only after every tree of the pass is rebuilt, because a
         # data net of one flop may be an old net of another flop's tree
@@ -374,11 +552,31 @@ def main():
     # Supplies of the new cells
     session.tcl("global_connect")
 
+    # Copies off their group centre, with the estimated slacks of the model
+    if replicator.moved:
+        distances = [entry[0] for entry in replicator.moved if entry[0] > 0]
+        average = sum(distances) / len(distances) if distances else 0.0
+        print(f"replicate.py: timing mode: {len(distances)} of {len(replicator.moved)} timed copies moved from "
+              f"the group centre towards the data source, {average:.1f} um on average, "
+              f"{max(distances, default=0.0):.1f} um at most; estimated worst data slack "
+              f"{min(entry[1] for entry in replicator.moved):.1f} ps, worst load slack "
+              f"{min(entry[2] for entry in replicator.moved):.1f} ps")
+
+    # Fanout and setup at SS on placement parasitics, before electrical repair
+    timer.update()
+    slack_after = timer.summary()
+    worst_before = max(before, key=before.get)
+    worst_after = max(after, key=after.get)
+    print(f"replicate.py: worst fanout {before[worst_before]} loads ({plain(worst_before)}) before, "
+          f"{after[worst_after]} ({plain(worst_after)}) after")
+    print(f"replicate.py: SS setup before copies: worst {slack_before[0]:.1f} ps, total {slack_before[1]:.1f} ps; "
+          f"after copies, unrepaired: worst {slack_after[0]:.1f} ps, total {slack_after[1]:.1f} ps")
+
     over_before = sum(1 for count in before.values() if count > LOAD_LIMIT)
     print(f"replicate.py: {over_before} flops over {LOAD_LIMIT} loads before, {len(left)} after, "
           f"{len(replicator.first_loads)} registers copied, {replicator.clone_total} copies and "
           f"{replicator.inverter_total} inverters added, {replicator.held_total} loads held on originals, "
-          f"{len(replicator.uncopied)} registers left uncopied, "
+          f"{len(replicator.uncopied)} registers left uncopied, {mode} mode, "
           f"{time.time() - started:.0f} s")
 
     session.write(database)

@@ -218,6 +218,25 @@ set place_dont_use   {
   DFFLQ*_ASAP7_75t_L    DHL*_ASAP7_75t_L      DLL*_ASAP7_75t_L
 }
 
+# Register copies grouped and placed by load position alone (position) or
+# from the placed timing at SS (timing)
+set replicate_mode            timing
+
+# Delay model of timing mode: wire per um of Manhattan distance after
+# repair, and a copy's clock to output with its local loads, fitted on the
+# copies of a placed database at SS
+set replicate_wire_delay      1.2
+set replicate_clock_to_output 145.0
+
+# Smallest group that timing mode cuts, and points tried on each line
+set replicate_group_min       7
+set replicate_position_steps  20
+
+# A copy leaves its group centre only as far as needed to bring both
+# estimated slacks to this target (ps). Balancing them fully lengthened the
+# copies' output nets and cost 764 instances at the tree stage.
+set replicate_slack_target    25.0
+
 # Scan: chains 0 to 14 on clk, chain 15 on apb_pclk
 set scan_chains      16
 set scan_clock_chains {clk 15 apb_pclk 1}
