@@ -1360,21 +1360,62 @@ twice the cycles, so 4K60 would need twice the instances.
 No flop outside the clock and scan networks may drive more than 32 loads
 after placement, counted through buffers and inverters. The RTL replicates
 the selects and steps that reach every lane, and ``flow/replicate.py`` copies
-the remaining high-fanout registers from placed positions, between global
-placement and scan stitching, so that the chains take in the copies.
+the remaining high-fanout registers from the globally placed database,
+between global placement and scan stitching, so that the chains take in the
+copies.
 
-For each flop that reaches more than 28 leaf loads, the script removes its
-buffer and inverter tree, splits the loads into groups of at most 28 by
-repeated median cuts on the wider side of their bounding box, keeps the group
-nearest the flop on the flop itself, and gives every other group a copy
-(``NAME_copyN``) with the same data, clock and scan enable, placed at the
-group's centre. Loads of the inverted polarity are driven through one new
-inverter for each flop. A copy adds a load to the register upstream, so the
-script repeats until no flop is over the limit. Synchronizer stages are
-never copied. The margin of four loads leaves room for the buffers of
-electrical repair. On the frozen RTL the script copied 411 flops into 1,240
-copies with 1,124 inverters, and ``scripts/check_fanout.py`` then found a
-worst of 28 loads on the placed database (runs/11).
+Every flop that reaches more than 28 leaf loads is copied. The script
+removes its buffer and inverter tree, splits the loads into groups of at
+most 28 by repeated median cuts on the wider side of their bounding box,
+keeps the group nearest the flop on the flop itself, and gives every other
+group a copy (``NAME_copyN``) with the same data, clock and scan enable.
+Loads of the inverted polarity are driven through one new inverter for each
+flop. A copy adds a load to the register upstream, so the script repeats
+until no flop is over the limit. Synchronizer stages are never copied. The
+margin of four loads leaves room for the buffers of electrical repair.
+
+12.1 Grouping and position
+--------------------------
+
+The setting ``replicate_mode`` in the placement section of
+``flow/settings.tcl`` chooses how the groups are formed and where each copy
+is placed. The modes are listed below.
+
+========  ==========================================  ==========================================
+Mode      Groups                                      Copy position
+========  ==========================================  ==========================================
+position  median cuts                                 centre of the group
+timing    median cuts, each group halved again while  on the line from the data source to the
+          a load that can meet its required time      group centre, as near the centre as keeps
+          next to its driver misses it from the       both estimated slacks at or above
+          group centre, down to 7 loads               ``replicate_slack_target`` (25 ps), else
+                                                      at the best of the 21 points tried
+========  ==========================================  ==========================================
+
+The data source is the driver of the original flop's data input. In both
+modes the script times the database at SS in its own session before the
+first edit of each pass, with the placement Liberty views,
+``constraints/func.sdc``, the platform's wire RC and placement parasitics.
+It reads the setup required time at every load and at the flop's data pin,
+and the arrival at the data source, through OpenROAD's Python timing API.
+The estimated slacks of a copy at point P are given below, with d the
+Manhattan distance.
+
+=================  ==============================================================
+Slack              Estimate
+=================  ==============================================================
+data input         required at D - arrival at the source - 1.2 ps/um x d(source, P)
+worst load         min over loads of (required at the load - 145 ps - 1.2 ps/um x d(P, load))
+=================  ==============================================================
+
+The wire delay and the 145 ps of clock to output and local load were fitted
+on the copies of a placed database in position mode (runs/20). A timing
+setup that fails (constraints that cannot be read, no clock, no timed path)
+ends the step with an error. The step prints the worst fanout and the setup
+slack at SS before and after the copies into the global placement log.
+
+12.2 Exception for the rtl check
+--------------------------------
 
 One exception keeps the netlist comparable with the RTL. A register whose
 copy would feed the data logic of other copied flops pairs with no RTL
@@ -1383,8 +1424,32 @@ reported different (1,179 registers in run 16). Such loads stay on the
 original wherever they fit in 28. A register with more of them is left
 uncopied if its whole load count is within 32. In the placed database of
 ``481b954`` this left one register, ``u_decide.s1_tag[8]_reg``, at 30 loads,
-and the rtl check then found no register different.
+and the rtl check then found no register different. The exception applies
+in both modes.
 
-A copy stands at its loads, so the net at its data input is long. Placing
-copies halfway between the flop and its loads recovered 95 ps of setup slack
-on a trial placement of an earlier netlist, and is not applied yet.
+12.3 Results
+------------
+
+On the frozen RTL both modes copy 417 registers into 1,203 copies with
+1,110 inverters, and ``scripts/check_fanout.py`` finds a worst of 30 loads
+(``u_decide.s1_tag[8]_reg``) and no flop over 32 on the placed database. The
+timing mode formed no group smaller than the median cuts did. Setup at SS
+from the same floorplan is compared below (runs/20, ideal clocks at the
+place stage).
+
+==========================  ==============  ==============  ==============
+Figure                      position        timing,         timing,
+                                            target 25 ps    balanced
+==========================  ==============  ==============  ==============
+place: WNS / TNS            -120.0 /        -62.7 /         -31.8 /
+                            -6,727.1 ps     -2,889.8 ps     -346.3 ps
+tree: WNS before repair     -159.5 ps       -98.8 ps        -81.7 ps
+cts: WNS / TNS              +4.2 / 0 ps     +9.1 / 0 ps     +4.4 / 0 ps
+cts: instances              150,446         150,282         151,210
+==========================  ==============  ==============  ==============
+
+Timing mode with a slack target of 25 ps is the default. Balancing the two
+slacks fully (a target of 1e9) moved 1,011 copies 46 um on average, which
+gained most at the place stage but lengthened the copies' output nets, and
+the tree stage then ended no better than position mode with 764 more
+instances.
