@@ -42,3 +42,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17_stack_pads_layer_assignment,global_route,5.0,0.0,10.0,0,,,,run 16's tree; M6 adjustment 0 and resistance-aware layers; 9 extra iterations; M7 2.63%; 4 threads 15 min 23 s
 18_pass_through_branches,cts,-128.5,-128.5,9.2,,,,150078,own pass-through branches on run 16's placement; pt_* within -8.6 to +8.3 ps of the mean at SS; not routed
 18_pass_through_branches,cts_run14_placement,-0.1,,5.3,,,,151248,run 14's placement; pt_* beyond 30 ps at SS from 58 to 0; worst pt_* clock slew at TT 109.4 to 17.5 ps
+20_replication_from_timing,place_position,-120.0,-6727.1,12.3,,,25285,136355,main's replication (copies at group centres) on a floorplan from 09a6798 with run 16's synthesis; 4 threads; check_fanout worst 30
+20_replication_from_timing,cts_position,4.2,0.0,9.3,,,26965,150446,main's replication; tree WNS before repair -159.5 ps at 558 endpoints
+20_replication_from_timing,place_timing_balanced,-31.8,-346.3,12.3,,,25458,137575,slacks balanced; 1011 copies moved 46.1 um on average towards their data source; 3502 repair_design buffers against 2282
+20_replication_from_timing,cts_timing_balanced,4.4,0.0,9.4,,,27092,151210,tree WNS before repair -81.7 ps at 447 endpoints; 764 instances more than main's; rtl passes on its place database
+20_replication_from_timing,place,-62.7,-2889.8,12.3,,,25288,136387,timing mode with a 25 ps slack target (new default); 333 copies moved 9.5 um on average; check_fanout worst 30; rtl passes on this database
+20_replication_from_timing,cts,9.1,0.0,9.7,,,26948,150282,tree WNS before repair -98.8 ps at 634 endpoints; 164 instances fewer than main's
