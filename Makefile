@@ -26,7 +26,7 @@ run = $(1) >> $(2) 2>&1 || (tail -n 30 $(2); exit 1)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global_place place cts global_route detail_route clock_eco eco finish gds
+.PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds
 .PHONY: views view-files check-views views-readme unit-size
 .PHONY: picture check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
 .PHONY: ci-checks ci-flow FORCE
@@ -38,7 +38,6 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
-clock_eco: $(BUILD)/clock_eco.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -149,28 +148,15 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(call run,$(OPENROAD) flow/detail_route.tcl,$(BUILD)/detail_route.log)
 	@grep -E "^detail_route:" $(BUILD)/detail_route.log
 
-$(BUILD)/clock_eco.stamp: $(BUILD)/detail_route.odb FORCE
-	@$(STAMP) --sections $(ROUTE_SECTIONS) "Clock ECO" --files $(BUILD)/detail_route.odb constraints/func.sdc \
-	  flow/extract.tcl flow/clock_eco.tcl
-
-# Extraction in a session of its own, then a buffer of its own for each
-# register clock pin over the slew margin at TT, routed incrementally
-$(BUILD)/clock_eco.odb: $(BUILD)/clock_eco.stamp
-	@rm -f $(BUILD)/clock_eco.log
-	$(call run,EXTRACT_DB=$(BUILD)/detail_route.odb EXTRACT_SPEF=$(BUILD)/detail_route.spef \
-	  $(OPENROAD) flow/extract.tcl,$(BUILD)/clock_eco.log)
-	$(call run,$(OPENROAD) flow/clock_eco.tcl,$(BUILD)/clock_eco.log)
-	@grep -E "^clock_eco:" $(BUILD)/clock_eco.log
-
-$(BUILD)/eco.stamp: $(BUILD)/clock_eco.odb FORCE
-	@$(STAMP) --sections $(ROUTE_SECTIONS) Placement ECO --files $(BUILD)/clock_eco.odb constraints/func.sdc \
+$(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) --sections $(ROUTE_SECTIONS) Placement ECO --files $(BUILD)/detail_route.odb constraints/func.sdc \
 	  flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl flow/grid_vias.py
 
 # Extraction of the routed database in a session of its own, timing repair,
 # then the supply stacks' M6 pads cut to the kit's height
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@rm -f $(BUILD)/eco.log
-	$(call run,EXTRACT_DB=$(BUILD)/clock_eco.odb EXTRACT_SPEF=$(BUILD)/clock_eco.spef \
+	$(call run,EXTRACT_DB=$(BUILD)/detail_route.odb EXTRACT_SPEF=$(BUILD)/detail_route.spef \
 	  $(OPENROAD) flow/extract.tcl,$(BUILD)/eco.log)
 	$(call run,$(OPENROAD) flow/eco.tcl,$(BUILD)/eco.log)
 	$(call run,$(ODB_PYTHON) flow/grid_vias.py macros $(BUILD)/eco.odb,$(BUILD)/eco.log)

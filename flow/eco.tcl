@@ -21,7 +21,7 @@ source flow/vt_swap.tcl
 set_thread_count $thread_count
 
 read_corner_views $cts_flavours $eco_corners
-read_db $build_dir/clock_eco.odb
+read_db $build_dir/detail_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -29,7 +29,7 @@ source $platform_dir/setRC.tcl
 # Parasitics of the routed wires, extracted in a session of their own
 # (flow/extract.tcl), read once for each corner
 foreach corner $eco_corners {
-  read_spef -corner $corner $build_dir/clock_eco.spef
+  read_spef -corner $corner $build_dir/detail_route.spef
 }
 
 # Worst slack of a check at a corner, from the timer's paths. After

@@ -382,19 +382,6 @@ set eco_setup_margin 2.0
 set eco_hold_margin  2.0
 
 # ----------------------------------------------------------------------------
-# Clock ECO
-# ----------------------------------------------------------------------------
-
-# A register clock pin whose slew at TT reaches this margin after the
-# detailed route gets a clock buffer of its own beside it, and the nets that
-# it splits are routed again (flow/clock_eco.tcl). The limit is 60 ps.
-set clock_eco_slew   55.0
-set clock_eco_buffer BUFx4f_ASAP7_75t_L
-
-# Failing pins of one net within this distance share a buffer (um)
-set clock_eco_reach  20.0
-
-# ----------------------------------------------------------------------------
 # Route and finish
 # ----------------------------------------------------------------------------
 
