@@ -1143,6 +1143,11 @@ gated groups            a clock gate whose group arrives earlier than the mean
                         step
 pass-through branches   the tree below each pass-through gate is built again,
                         as described below
+far registers           a register farther than 60 um from its clock driver
+                        gets a BUFx4 of its own beside it. In run 19 the tree
+                        builder hung one register copy on an upper
+                        ``apb_pclk`` net 128 um from its driver (74.8 ps of
+                        slew at TT after routing). Clock gates are left out.
 constraints             ``constraints/func.sdc`` read again with the tree
                         marked as built, so that the port delays count from the
                         mean arrival
@@ -1176,7 +1181,7 @@ hold, the launching scan flop included), which keeps every pin shape and
 wire; a swap stays only where its endpoint gains and the other check
 through that cell keeps 2 ps. An ECO that adds cells needs a detailed route
 of the whole block (about 30 minutes a pass), and those routes stopped with
-DRT-1231 on untouched scan-enable pins in runs 13 and 14.
+DRT-1231 on untouched scan-enable pins in runs 13, 14 and 19.
 
 The tree builder places the macros on a tree of their own and balances the
 clock gates as sinks, so both corrections are needed. On the first tree the

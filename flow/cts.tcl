@@ -436,6 +436,55 @@ dict for {gate leaves} $branch_leaves {
     $gate [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [mean $offsets] $clock_mean]
 }
 
+# ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a lone register on an upper net of its tree,
+# far from that net's other loads. Such a register gets a buffer of its own
+# beside it, ahead of the repair session. Clock gates keep their place in
+# the balance above.
+set dbu [$block getDbUnitsPerMicron]
+set far_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "CLOCK" || [$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sink [$inst getLocation]
+    set source [[$driver getInst] getLocation]
+    set distance [expr {(abs([lindex $sink 0] - [lindex $source 0]) + abs([lindex $sink 1] - [lindex $source 1])) / double($dbu)}]
+    if {$distance > $clock_sink_reach} {
+      lappend far_sinks [list $inst $iterm $distance]
+    }
+  }
+}
+
+set index 0
+foreach far $far_sinks {
+  lassign $far inst iterm distance
+  set net [$iterm getNet]
+  set location [$inst getLocation]
+  insert_buffer -buffer_cell $clock_sink_buffer -net [$net getName] \
+    -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+    -buffer_name far_sink_$index -net_name far_sink_${index}_net
+  [$iterm getNet] setSigType CLOCK
+  puts [format "cts: %s %.1f um from its driver on %s, buffer %s" [$inst getName] $distance [$net getName] \
+    [[[[$iterm getNet] getFirstOutput] getInst] getName]]
+  incr index
+}
+puts "cts: [llength $far_sinks] registers farther than $clock_sink_reach um from their clock driver"
+
 set_cell_padding
 detailed_placement
 check_placement -verbose

@@ -286,6 +286,13 @@ set cts_root_buffer  BUFx12f_ASAP7_75t_L
 # Delay ahead of a clock gate whose group arrives early, and what one such
 # buffer adds at SS
 set gate_delay_cell  BUFx4_ASAP7_75t_L
+
+# A register farther than this from its clock driver gets a buffer of its
+# own beside it (um). The tree builder hung one register copy 128 um from
+# its driver on an upper apb_pclk net in run 19, 74.8 ps of slew at TT after
+# routing; 60 um of the same wire has a quarter of that RC.
+set clock_sink_reach  60.0
+set clock_sink_buffer BUFx4_ASAP7_75t_L
 set gate_delay_step  22.0
 
 # Branches built below the pass-through gates: leaves of at most this many
