@@ -16,10 +16,10 @@ uses four instances for 4K60 luma. The function, clocks and floorplan are
 given in the specification, and every port, packet and register in the
 interface specification.
 
-The block is not signed off. Figures below that name run 15 come from its
-final database (``runs/15_route_repair_vt_eco.rst``), which was built from
-the synthesis before ``9fb2c1d``. The next complete rebuild replaces
-them.
+The block is not signed off. Figures below that name run 19 come from its
+final database (``runs/19_clean_rebuild.rst``), rebuilt from a clean
+checkout of ``adcea1f``, and from the views that the same ``make signoff``
+wrote.
 
 2. Ports and budgets
 ====================
@@ -65,7 +65,7 @@ driver and loads every output with 5 fF. The pin positions along each edge
 are given in section 7.2 of the specification.
 
 The worst port slack of each interface in functional mode, from the timing
-reports built on run 15's final database (section 7), is given below. Every
+reports built on run 19's final database (section 7), is given below. Every
 figure is positive with these budgets, and the setup slack at SS and the
 hold slack at FF are the margins left inside the block.
 
@@ -73,21 +73,21 @@ hold slack at FF are the margins left inside the block.
 Interface      input setup   input hold    output setup  output hold
                SS (ps)       FF (ps)       SS (ps)       FF (ps)
 =============  ============  ============  ============  ============
-block-in       42.7          12.8          217.6         99.9
-result-out     51.8          23.2          129.2         50.0
-pass-through   48.4          17.8          85.3          32.3
-APB            5,071.1       15.2          5,734.1       45.2
-scan           126.3         23.2          35.4          72.1
+block-in       47.6          26.0          216.1         111.5
+result-out     35.0          16.3          128.6         53.4
+pass-through   64.6          18.0          173.1         44.1
+APB            5,143.1       19.4          5,728.1       42.6
+scan           105.1         26.5          61.7          75.1
 =============  ============  ============  ============  ============
 
 The sign-off holds every port register within 30 ps of the mean register
 clock arrival at every corner, so that the chip can time a port against
-that mean. This is not met yet. In run 15, 118 of the 518 pass-through port
-registers arrived more than 30 ps from the mean at SS (the earliest
-60.4 ps before it) and 1 at FF, while the block-in and result-out port
-registers were within 8.7 ps. The chip should time the pass-through ports
-with the Liberty views of section 7, which carry each port's own arcs, and
-not from the mean.
+that mean. In run 19 every port register was within it at every corner:
+at SS the pass-through registers arrived from 9.0 ps before the mean to
+6.1 ps after it, the block-in registers up to 12.3 ps after it and the
+result-out registers from 4.1 ps before to 5.9 ps after. The pass-through
+registers have clock branches of their own below their gates, built in
+the tree stage.
 
 2.1 Pass-through bus
 --------------------
@@ -115,14 +115,14 @@ Clock         Period      Uncertainty             Relation
 ``apb_pclk``  10 ns       25 ps setup, 8 ps hold  asynchronous to ``clk``
 ============  ==========  ======================  ==========================================
 
-The clock insertion delays of run 15, mean over the registers as sign-off
+The clock insertion delays of run 19, mean over the registers as sign-off
 measured them, are given below for the chip's clock tree.
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``clk``       367.3 ps    268.1 ps    214.0 ps
-``apb_pclk``  185.3 ps    134.6 ps    106.5 ps
+``clk``       330.0 ps    239.2 ps    189.0 ps
+``apb_pclk``  197.3 ps    143.0 ps    113.2 ps
 ============  ==========  ==========  ==========
 
 Both resets are active low, asserted asynchronously and released inside the
@@ -187,8 +187,8 @@ static drop, VSS         8.37 mV (1.20%)     2% of the supply
 =======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. In run 15 the
-``clk`` chains held 1,569 or 1,570 flops each and chain 15 held 410, and
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. In run 19 the
+``clk`` chains held 1,564 or 1,565 flops each and chain 15 held 410, and
 every chain was flushed on the final netlist. The lengths follow each
 placement. Every flop is on a chain except the four flops of the two reset
 synchronizers.
@@ -291,19 +291,19 @@ arc. It was seen to fail on an abstract without the ``bi_valid`` pin
 (``tests/views/drop_lef_pin.py``) and on an FF view replaced by the SS
 view.
 
-The worst slacks of the timing reports built on run 15's final database are
+The worst slacks of the timing reports built on run 19's final database are
 given below, from the hand-off SDC, one corner a session. Paths through the
 macros rest on their typical view and are estimates.
 
 =======  ======  ============  ===========
 Mode     Corner  setup (ps)    hold (ps)
 =======  ======  ============  ===========
-func     SS      +22.5         +13.5
-func     TT      +132.9        +11.2
-func     FF      +171.8        +0.5
-shift    SS      +6,071.1      +23.2
-shift    TT      +6,343.8      +14.8
-shift    FF      +6,491.2      +6.9
+func     SS      +12.4         +19.5
+func     TT      +139.0        +12.6
+func     FF      +193.0        +2.8
+shift    SS      +6,143.1      +22.3
+shift    TT      +6,402.4      +12.8
+shift    FF      +6,541.5      +5.4
 =======  ======  ============  ===========
 
 8. Known limits
@@ -321,7 +321,7 @@ The views have the limits below.
   drivers. VDD and VSS appear in them as plain inputs without arcs.
 - The abstract obstructs M1 to M9 over the whole outline, so the chip
   routes no signal over the block.
-- The block is not signed off: clocks (port-register skew and one clock-pin
-  slew on the pass-through leaves), routing (two M3 spacing markers) and
-  rtl (the equivalence of the final netlist to the RTL) stand open in
-  ``signoff/pending``.
+- The block is not signed off: in run 19 one register clock pin had
+  74.8 ps of slew at TT against 60 ps (clocks), which stands open in
+  ``signoff/pending``. Every other sign-off check passed, the equivalence
+  of the final netlist to the RTL among them.

@@ -48,3 +48,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20_replication_from_timing,cts_timing_balanced,4.4,0.0,9.4,,,27092,151210,tree WNS before repair -81.7 ps at 447 endpoints; 764 instances more than main's; rtl passes on its place database
 20_replication_from_timing,place,-62.7,-2889.8,12.3,,,25288,136387,timing mode with a 25 ps slack target (new default); 333 copies moved 9.5 um on average; check_fanout worst 30; rtl passes on this database
 20_replication_from_timing,cts,9.1,0.0,9.7,,,26948,150282,tree WNS before repair -98.8 ps at 634 endpoints; 164 instances fewer than main's
+19_clean_rebuild,place,-120.0,-6727.1,12.3,,,,136355,clean clone of adcea1f; ideal clocks; 417 registers copied into 1203 copies
+19_clean_rebuild,cts,4.2,0.0,9.3,,,,150446,pass-through branches at their gates; no rebuffer chain left
+19_clean_rebuild,global_route,7.2,0.0,7.7,0,,,,11 extra iterations; 4 min 21 s
+19_clean_rebuild,detail_route,,,,,0,,,7 passes; 1 h 32 min at 12 threads; 47.2 GB peak with swap; 893804 um; 1472512 vias
+19_clean_rebuild,eco,12.4,,2.8,,,,150890,extracted; 0 setup and 1 hold swap; FF hold +1.9 to +2.8 ps
+19_clean_rebuild,signoff,12.4,0,2.8,,0,21948,146100,whole run SIGNOFF FAIL: clocks (u_apb.request_word[0]_reg_copy1/CLK 74.8 ps at TT); rtl passes; IR 1.13%; 101.2 mW
+19_clean_rebuild,clock_eco,,,,,,,,incremental route after one clock buffer stopped at 20% of pass 0 with DRT-1231 on an untouched SE pin (40.4 GB); stage taken out
+19_clean_rebuild,dr_memory_no_guide_updates,,,,,,,,run 15's global route; 6 threads without -save_guide_updates; 13.9 GB at 10% and 26.3 GB at 20% of pass 0 (8 threads with it: 14.4 and 26.8)
+19_clean_rebuild,dr_memory_heap_profile,,,,,,,,heaptrack at 4 threads stopped before 10% of pass 0; 10.3 GB live heap of 11.7 GB resident; 4.6 GB in the checker's pin-shape data of workers
