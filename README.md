@@ -10,8 +10,6 @@ one 8x8 transform and as four 4x4 leaves, and sends the cheaper choice with
 its levels and reconstruction. It is hardened in ASAP7 at 1.188 GHz as one
 flat block with five SRAM macros, and four instances cover 4K60 luma.
 
-![Placed layout of sighet_txs, flops coloured by unit (run 11)](runs/place.png)
-
 ![Final layout of sighet_txs, flops coloured by unit (run 19)](runs/final.png)
 
 ## Targets and results
