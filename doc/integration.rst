@@ -172,15 +172,15 @@ drops add. The block's share is its own static drop from its M9 straps to
 the cell rails, so the chip's drop to the straps comes on top of it and is
 budgeted by the chip. The block's drop is taken at the power of the
 testbench's workload, with each SRAM counted at 1.5 mW. The figures of
-run 15's sign-off at TT are given below. They are estimates, because the
+run 19's sign-off at TT are given below. They are estimates, because the
 SRAM power is not from a characterized view.
 
 =======================  ==================  =================
-Figure                   Run 15              Limit
+Figure                   Run 19              Limit
 =======================  ==================  =================
-power, workload          101.8 mW
-static drop, VDD         5.54 mV (0.79%)     2% of the supply
-static drop, VSS         8.37 mV (1.20%)     2% of the supply
+power, workload          101.2 mW
+static drop, VDD         6.97 mV (1.00%)     2% of the supply
+static drop, VSS         7.91 mV (1.13%)     2% of the supply
 =======================  ==================  =================
 
 5. Scan

@@ -137,8 +137,20 @@ same slack as in run 19:
    cts: worst setup slack 4.2 ps, total negative slack 0.0 ps, worst hold slack 9.3 ps
    cts: 150413 instances
 
-That database was not routed, so the slew that sign-off will read at the
-copy is not known yet.
+Its global route (``flow/global_route.tcl``, outside make) ended at
++7.1 ps of setup and +10.0 ps of hold after repair. Slews at TT on the
+global route's parasitics, read the same way on both databases, are given
+below. On run 19 this estimate read 73.4 ps where sign-off read 74.8 ps
+on the routed database.
+
+===============================  =============  ======================
+Global route                     the copy       worst register pin
+===============================  =============  ======================
+run 19                           73.4 ps        73.4 ps (the copy)
+run 19 with the far buffers      11.6 ps        46.8 ps (u_apb.ct_ce_reg)
+===============================  =============  ======================
+
+That database was not routed in detail, so sign-off has not read it.
 
 5. Detailed-route memory
 ========================

@@ -57,3 +57,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 19_clean_rebuild,clock_eco,,,,,,,,incremental route after one clock buffer stopped at 20% of pass 0 with DRT-1231 on an untouched SE pin (40.4 GB); stage taken out
 19_clean_rebuild,dr_memory_no_guide_updates,,,,,,,,run 15's global route; 6 threads without -save_guide_updates; 13.9 GB at 10% and 26.3 GB at 20% of pass 0 (8 threads with it: 14.4 and 26.8)
 19_clean_rebuild,dr_memory_heap_profile,,,,,,,,heaptrack at 4 threads stopped before 10% of pass 0; 10.3 GB live heap of 11.7 GB resident; 4.6 GB in the checker's pin-shape data of workers
+19_clean_rebuild,cts_far_registers,4.2,0.0,9.3,,,,150413,run 19's placement with far-register buffers; 1 register beyond 60 um (the copy at 128.4 um) buffered
+19_clean_rebuild,global_route_far_registers,7.1,0.0,10.0,0,,,,same; copy clock slew at TT on global-route parasitics 73.4 to 11.6 ps; worst register clock pin 46.8 ps
