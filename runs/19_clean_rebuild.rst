@@ -92,7 +92,7 @@ The one pin over the limit is the clock pin of a register copy at
 (181.4, 164.6) um, hung by the tree builder directly on the upper-level
 net ``clknet_2_0__leaf_apb_pclk``. That net's driver and its other 12
 loads, the apb_pclk leaf buffers, lie between x = 9 and 58 um, so the pin
-is 123 um of wire from its driver:
+is 128 um (Manhattan) from its driver:
 
 .. code-block:: text
 
@@ -169,9 +169,9 @@ Trial                              at 10% of pass 0       at 20% of pass 0
 The guide updates are not the cause. A heap profile (heaptrack, 4
 threads, stopped 42 min in, before 10% of pass 0) then read 10.3 GB of
 live heap against 11.7 GB resident, so the growth is live data and not
-memory that the allocator keeps. Most of it was the design-rule checker's
-data of the router's workers, built from the pin and fixed shapes in each
-worker's region:
+memory that the allocator keeps. The largest share, 4.6 GB, was the
+design-rule checker's data of the router's workers, built from the pin and
+fixed shapes in each worker's region:
 
 =====================================================  ===========
 Allocation site (drt::FlexGCWorker::Impl)               peak

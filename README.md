@@ -95,8 +95,9 @@ Open beyond sign-off:
 - The release run (`signoff run --release`) and the 1.0 tag wait for a
   signed-off rebuild.
 - The detailed route's memory peak, 47.2 GB at 12 threads, is above the
-  40 GB goal after three attempts (runs/16 and 19): most of the router's
-  live heap is its design-rule checker data for finished workers.
+  40 GB goal after three attempts (runs/16 and 19). The growth is live
+  heap, and its largest share is the design-rule checker data of the
+  router's workers.
 
 Main is ahead of run 19 by the far-register buffers of the tree stage and
 by register replication from placed timing (runs/20), which places each
