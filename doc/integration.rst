@@ -16,9 +16,10 @@ uses four instances for 4K60 luma. The function, clocks and floorplan are
 given in the specification, and every port, packet and register in the
 interface specification.
 
-The block is not signed off. Figures below that name run 19 come from its
-final database (``runs/19_clean_rebuild.rst``), rebuilt from a clean
-checkout of ``adcea1f``, and from the views that the same ``make signoff``
+The block is signed off: run 21 (``runs/21_clean_rebuild.rst``) ended
+with SIGNOFF PASS. Figures below that name run 21 come from its final
+database, rebuilt from a clean checkout of ``51eff3f`` with ``88110dd``
+from the sign-off on, and from the views that the same ``make signoff``
 wrote.
 
 2. Ports and budgets
@@ -65,7 +66,7 @@ driver and loads every output with 5 fF. The pin positions along each edge
 are given in section 7.2 of the specification.
 
 The worst port slack of each interface in functional mode, from the timing
-reports built on run 19's final database (section 7), is given below. Every
+reports built on run 21's final database (section 7), is given below. Every
 figure is positive with these budgets, and the setup slack at SS and the
 hold slack at FF are the margins left inside the block.
 
@@ -73,19 +74,21 @@ hold slack at FF are the margins left inside the block.
 Interface      input setup   input hold    output setup  output hold
                SS (ps)       FF (ps)       SS (ps)       FF (ps)
 =============  ============  ============  ============  ============
-block-in       47.6          26.0          216.1         111.5
-result-out     35.0          16.3          128.6         53.4
-pass-through   64.6          18.0          173.1         44.1
-APB            5,143.1       19.4          5,728.1       42.6
-scan           105.1         26.5          61.7          75.1
+block-in       64.5          10.1          222.9         104.8
+result-out     41.0          18.5          125.1         51.5
+pass-through   74.4          17.3          173.6         44.2
+APB            5,138.8       18.1          5,734.2       40.9
+scan           129.4         11.0          59.1          70.7
 =============  ============  ============  ============  ============
 
 The sign-off holds every port register within 30 ps of the mean register
 clock arrival at every corner, so that the chip can time a port against
-that mean. In run 19 every port register was within it at every corner:
-at SS the pass-through registers arrived from 9.0 ps before the mean to
-6.1 ps after it, the block-in registers up to 12.3 ps after it and the
-result-out registers from 4.1 ps before to 5.9 ps after. The pass-through
+that mean. In run 21 every port register was within it at every corner:
+at SS the pass-through registers arrived from 8.5 ps before the mean to
+8.2 ps after it, the block-in registers from 1.3 ps before to 9.4 ps after
+it and the result-out registers from 6.3 ps before to 3.0 ps after. The
+APB registers arrived from 12.3 ps before the ``apb_pclk`` mean to 28.2 ps
+after it; the latest is a register copy with a clock buffer of its own. The pass-through
 registers have clock branches of their own below their gates, built in
 the tree stage.
 
@@ -115,14 +118,14 @@ Clock         Period      Uncertainty             Relation
 ``apb_pclk``  10 ns       25 ps setup, 8 ps hold  asynchronous to ``clk``
 ============  ==========  ======================  ==========================================
 
-The clock insertion delays of run 19, mean over the registers as sign-off
+The clock insertion delays of run 21, mean over the registers as sign-off
 measured them, are given below for the chip's clock tree.
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``clk``       330.0 ps    239.2 ps    189.0 ps
-``apb_pclk``  197.3 ps    143.0 ps    113.2 ps
+``clk``       331.4 ps    240.1 ps    189.8 ps
+``apb_pclk``  193.3 ps    140.4 ps    111.2 ps
 ============  ==========  ==========  ==========
 
 Both resets are active low, asserted asynchronously and released inside the
@@ -172,22 +175,22 @@ drops add. The block's share is its own static drop from its M9 straps to
 the cell rails, so the chip's drop to the straps comes on top of it and is
 budgeted by the chip. The block's drop is taken at the power of the
 testbench's workload, with each SRAM counted at 1.5 mW. The figures of
-run 19's sign-off at TT are given below. They are estimates, because the
+run 21's sign-off at TT are given below. They are estimates, because the
 SRAM power is not from a characterized view.
 
 =======================  ==================  =================
-Figure                   Run 19              Limit
+Figure                   Run 21              Limit
 =======================  ==================  =================
-power, workload          101.2 mW
-static drop, VDD         6.97 mV (1.00%)     2% of the supply
-static drop, VSS         7.91 mV (1.13%)     2% of the supply
+power, workload          101.1 mW
+static drop, VDD         5.02 mV (0.72%)     2% of the supply
+static drop, VSS         7.37 mV (1.05%)     2% of the supply
 =======================  ==================  =================
 
 5. Scan
 =======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. In run 19 the
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. In run 21 the
 ``clk`` chains held 1,564 or 1,565 flops each and chain 15 held 410, and
 every chain was flushed on the final netlist. The lengths follow each
 placement. Every flop is on a chain except the four flops of the two reset
@@ -291,19 +294,19 @@ arc. It was seen to fail on an abstract without the ``bi_valid`` pin
 (``tests/views/drop_lef_pin.py``) and on an FF view replaced by the SS
 view.
 
-The worst slacks of the timing reports built on run 19's final database are
+The worst slacks of the timing reports built on run 21's final database are
 given below, from the hand-off SDC, one corner a session. Paths through the
 macros rest on their typical view and are estimates.
 
 =======  ======  ============  ===========
 Mode     Corner  setup (ps)    hold (ps)
 =======  ======  ============  ===========
-func     SS      +12.4         +19.5
-func     TT      +139.0        +12.6
-func     FF      +193.0        +2.8
-shift    SS      +6,143.1      +22.3
-shift    TT      +6,402.4      +12.8
-shift    FF      +6,541.5      +5.4
+func     SS      +3.2          +6.4
+func     TT      +141.8        +10.2
+func     FF      +194.2        +3.1
+shift    SS      +6,138.8      +23.3
+shift    TT      +6,398.3      +14.5
+shift    FF      +6,538.8      +6.3
 =======  ======  ============  ===========
 
 8. Known limits
@@ -321,7 +324,7 @@ The views have the limits below.
   drivers. VDD and VSS appear in them as plain inputs without arcs.
 - The abstract obstructs M1 to M9 over the whole outline, so the chip
   routes no signal over the block.
-- The block is not signed off: in run 19 one register clock pin had
-  74.8 ps of slew at TT against 60 ps (clocks), which stands open in
-  ``signoff/pending``. Every other sign-off check passed, the equivalence
-  of the final netlist to the RTL among them.
+- The margins of run 21 are small in two places: +3.2 ps of setup at SS,
+  and 28.2 ps from the ``apb_pclk`` mean against 30 ps on one APB port
+  register. A chip that times the APB ports against the mean keeps
+  1.8 ps there.

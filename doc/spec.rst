@@ -1147,7 +1147,9 @@ far registers           a register farther than 60 um from its clock driver
                         gets a BUFx4 of its own beside it. In run 19 the tree
                         builder hung one register copy on an upper
                         ``apb_pclk`` net 128 um from its driver (74.8 ps of
-                        slew at TT after routing). Clock gates are left out.
+                        slew at TT after routing). With the buffer, run 21's
+                        worst register clock pin was 47.1 ps at TT. Clock
+                        gates are left out.
 constraints             ``constraints/func.sdc`` read again with the tree
                         marked as built, so that the port delays count from the
                         mean arrival

@@ -59,3 +59,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 19_clean_rebuild,dr_memory_heap_profile,,,,,,,,heaptrack at 4 threads stopped before 10% of pass 0; 10.3 GB live heap of 11.7 GB resident; 4.6 GB in the checker's pin-shape data of workers
 19_clean_rebuild,cts_far_registers,4.2,0.0,9.3,,,,150413,run 19's placement with far-register buffers; 1 register beyond 60 um (the copy at 128.4 um) buffered
 19_clean_rebuild,global_route_far_registers,7.1,0.0,10.0,0,,,,same; copy clock slew at TT on global-route parasitics 73.4 to 11.6 ps; worst register clock pin 46.8 ps
+21_clean_rebuild,place,-62.7,-2889.8,12.3,,,,136387,clean clone of 51eff3f; ideal clocks; replication in timing mode: 417 registers copied into 1203 copies; 333 copies moved towards their data source
+21_clean_rebuild,cts,9.1,0.0,9.7,,,,150254,1 register beyond 60 um from its clock driver (u_apb.request_word[0]_reg_copy1 at 128.4 um) buffered
+21_clean_rebuild,global_route,8.0,0.0,9.8,0,,,,4 extra iterations; 3 min 27 s
+21_clean_rebuild,detail_route,,,,,0,,,5 passes; 1 h 31 min at 12 threads; 47.7 GB peak with swap; 894580 um; 1470755 vias
+21_clean_rebuild,eco,3.2,,3.2,,,,150694,extracted; no swap needed
+21_clean_rebuild,signoff,3.2,0,3.1,,0,21928,145904,whole run SIGNOFF PASS (29 passed); clock slew 47.1 ps at TT; port skew 28.2 ps; IR 1.05%; 101.1 mW
