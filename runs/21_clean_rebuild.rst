@@ -141,5 +141,5 @@ open.
 - The detailed route's memory peak stays above the 40 GB goal.
 - The margins left are small in two places: +3.2 ps of setup at SS and
   1.8 ps under the 30 ps port-skew bound on one apb_pclk port register.
-- The release run (``signoff run ... --release``) is recorded in its own
-  file.
+- The release run (``signoff run ... --release``) on this build is
+  recorded in runs/22_release.rst.

@@ -65,3 +65,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21_clean_rebuild,detail_route,,,,,0,,,5 passes; 1 h 31 min at 12 threads; 47.7 GB peak with swap; 894580 um; 1470755 vias
 21_clean_rebuild,eco,3.2,,3.2,,,,150694,extracted; no swap needed
 21_clean_rebuild,signoff,3.2,0,3.1,,0,21928,145904,whole run SIGNOFF PASS (29 passed); clock slew 47.1 ps at TT; port skew 28.2 ps; IR 1.05%; 101.1 mW
+22_release,signoff_release,3.2,0,3.1,,0,21928,145904,signoff run --release on run 21's build at b86dda3: SIGNOFF PASS (30 passed; record and faults pass); 41 min

@@ -94,6 +94,29 @@ Open beyond sign-off:
   is live heap, and its largest share is the design-rule checker data of
   the router's workers.
 
+## Release 1.0
+
+Release 1.0 is commit `b86dda3`, tagged `v1.0`. Later commits change
+records and documents only.
+
+| Run | Command | Verdict | Record |
+|---|---|---|---|
+| 21 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then the project's checks | `SIGNOFF PASS sighet_txs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`; every project check passed | runs/21_clean_rebuild.rst |
+| 22 | `signoff run signoff/sighet_txs.toml --release` on run 21's build | `SIGNOFF PASS sighet_txs: 30 passed; not applicable: frozen, antenna, rebuilt, levels` | runs/22_release.rst |
+
+The hand-off views are built, not committed. From a clean checkout of the
+tag, `make signoff` rebuilds the block and writes them into
+`build/sighet_txs/views`: GDS, LEF abstract, Liberty at SS, TT and FF in
+functional mode, the final netlist, SPEF, SDC for both modes, timing
+reports for every mode and corner, the latency report, and the view check,
+with an index in `views/README`. `make views` builds the views alone from
+an existing final database. `doc/integration.rst` describes each view and
+its limits. The rebuild took 3 h 17 min on this machine, with a detailed
+route that needs about 48 GB (see Tools).
+
+Open at the release: the detailed route's memory peak, 47.7 GB against
+the 40 GB goal.
+
 ## Tools
 
 The project needs the tools below, and reads the ASAP7 platform where it is
