@@ -28,7 +28,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global_place place cts global_route detail_route eco finish gds
 .PHONY: views view-files check-views views-readme unit-size
-.PHONY: picture check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
+.PHONY: picture check-floorplan check-fanout check-vt report-clock check-reset-bound check-fourstate check-scan check-latency
 .PHONY: ci-checks ci-flow FORCE
 
 synth: $(BUILD)/synth.v
@@ -294,6 +294,22 @@ report-clock: $(BUILD)/final.odb
 	  sed -n '1,/^more than/p' $(BUILD)/clock_$$corner.log; \
 	done
 
+# The reset ports' fall at every unit reset register before the first edge
+# there, one corner a session; RESET_SDC and RESET_CLEAR_ARCS=1 judge another
+# SDC on the same paths
+RESET_SDC        ?= constraints/func.sdc
+RESET_CLEAR_ARCS ?= 0
+RESET_BUILD      ?= $(BUILD)
+
+check-reset-bound: $(RESET_BUILD)/final.odb
+	@status=0; for corner in SS TT FF; do \
+	  REPORT_DB=$(RESET_BUILD)/final.odb REPORT_CORNER=$$corner REPORT_SPEF=$(RESET_BUILD)/$(DESIGN).spef \
+	    REPORT_SDC=$(RESET_SDC) REPORT_CLEAR_ARCS=$(RESET_CLEAR_ARCS) \
+	    $(VIEW_OPENROAD) scripts/check_reset_bound.tcl > $(RESET_BUILD)/reset_bound_$$corner.log 2>&1 || status=1; \
+	  grep -E "^check_reset_bound: (PASS|FAIL|worst)" $(RESET_BUILD)/reset_bound_$$corner.log || \
+	    { tail -n 3 $(RESET_BUILD)/reset_bound_$$corner.log; status=1; }; \
+	done; exit $$status
+
 # Simulations of the final netlist: no control output unknown after reset,
 # every scan chain flushed, and the leaf turnaround and pass-through latency
 # on the RTL and on the netlist
@@ -332,7 +348,7 @@ FORCE:
 
 .PHONY: signoff own-checks
 
-OWN_CHECKS := check-floorplan check-fanout check-vt report-clock check-fourstate check-scan check-latency
+OWN_CHECKS := check-floorplan check-fanout check-vt report-clock check-reset-bound check-fourstate check-scan check-latency
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_JOBS  ?= 8
@@ -534,7 +550,7 @@ eco1-check-views: eco1-view-files
 # Project checks on the 1.1 database and netlist
 # ----------------------------------------------------------------------------
 
-ECO1_CHECKS := eco1-check-floorplan eco1-check-fanout eco1-check-vt eco1-report-clock \
+ECO1_CHECKS := eco1-check-floorplan eco1-check-fanout eco1-check-vt eco1-report-clock eco1-check-reset-bound \
   eco1-check-fourstate eco1-check-scan eco1-check-latency
 .PHONY: $(ECO1_CHECKS)
 
@@ -549,6 +565,9 @@ eco1-check-fanout: $(ECO1)/final.odb
 
 eco1-check-vt: $(ECO1)/final.odb
 	$(ODB_PYTHON) scripts/check_vt.py $(ECO1)/final.odb
+
+eco1-check-reset-bound: $(ECO1)/final.odb
+	@$(MAKE) --no-print-directory check-reset-bound RESET_BUILD=$(ECO1)
 
 eco1-report-clock: $(ECO1)/final.odb
 	@for corner in SS TT FF; do \

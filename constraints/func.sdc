@@ -95,15 +95,29 @@ port_budget apb_pclk 4000.0 {apb_presetn} {}
 # Asynchronous inputs and clock crossings
 # ----------------------------------------------------------------------------
 
-# rst_n is asserted at any time and released through the core synchronizer,
-# so it has no hold check. Its input delay counts from the mean clock
-# arrival (about 400 ps after the tree), which the bound ignores, so the
-# bound is two core periods: one for that arrival and the port's budget, one
-# for the path to the synchronizer.
-set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n is asserted at any time and released through the core synchronizer.
+# Its fall clears the synchronizer at once, and the synchronizer's output
+# must reach every unit reset register at the first clk edge there, not
+# before and not after (specification section 4.1). That path runs through
+# the synchronizer's clear arc, which the timer searches only with preset
+# and clear arcs enabled. It is then an ordinary input path, with setup and
+# hold, against each register's own propagated clock edge.
+set ::sta_preset_clear_arcs_enabled 1
 
-# apb_presetn likewise, through the APB synchronizer, bounded to one APB period
+# The synchronizer's own pins take the fall and the asynchronous release,
+# and no edge captures either there. They are bounded to two core periods
+# (one for the mean clock arrival and the port's budget, one for the path)
+# and have no hold check.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_cells {u_core_reset_sync.stage1_reg u_core_reset_sync.stage2_reg}]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_core_reset_sync.stage1_reg u_core_reset_sync.stage2_reg}]
+
+# apb_presetn is asserted at any time and released through the APB
+# synchronizer, so it has no hold check. Every path from it, the clear arc
+# to the APB unit reset register among them, is bounded to one APB period
+# without the clock latency. The fall therefore reaches that register before
+# the first apb_pclk edge there, which comes one period after the port's
+# reference edge and later by the register's clock latency.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
