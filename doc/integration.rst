@@ -153,6 +153,8 @@ after an APB reset          the segment registers are at their reset values,
                             software writes the segment registers again before
                             its next commit
 either reset                the pass-through bus is not affected
+clock stop                  ``apb_pclk`` may stop while no APB transfer is open
+                            and neither reset is asserted
 ==========================  ======================================================
 
 The derivation of the 40 ns is in section 4.3 of the specification, and the
@@ -195,11 +197,18 @@ static drop, VSS         7.37 mV (1.05%)     2% of the supply
 =======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. In run 21 the
-``clk`` chains held 1,564 or 1,565 flops each and chain 15 held 410, and
-every chain was flushed on the final netlist. The lengths follow each
-placement. Every flop is on a chain except the four flops of the two reset
-synchronizers.
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. Every flop is
+on a chain except the four flops of the two reset synchronizers. The
+lengths follow each placement, and those of run 21's final layout are given
+below. Every chain was flushed on the final netlist.
+
+============  ==========  ====================
+Chains        Clock       Flops
+============  ==========  ====================
+0 to 14       clk         1,564 or 1,565 each
+15            apb_pclk    410
+all           both        23,873
+============  ==========  ====================
 
 For shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz
 from their own ports, and both resets are held inactive. ``scan_en`` opens
@@ -224,16 +233,25 @@ Exception                                func                     shift         
 ``set_case_analysis`` on ``scan_en``     0                        1                        fixes the mode
 ``set_case_analysis`` on ``test_mode``   0                        1                        keeps the reset synchronizers in the reset paths
                                                                                            in func, bypasses them in shift
-``set_max_delay -ignore_clock_latency``  1,683.4 ps (two core     10 ns                    asserted at any time, released through the
-from ``rst_n``                           periods)                                          synchronizer in func and straight from the port
-                                                                                           in shift. In func its input delay counts from
-                                                                                           the mean clock arrival, which the bound ignores,
-                                                                                           so one period covers that arrival and the
-                                                                                           budget, and one the path
-``set_false_path -hold`` from            both resets              both resets              asynchronous assertion, so no hold relation
-``rst_n`` and ``apb_presetn``
-``set_max_delay -ignore_clock_latency``  10 ns                    10 ns                    the same on the APB side, within one APB period
-from ``apb_presetn``
+``set ::sta_preset_clear_arcs_enabled``  1                        not set                  in func the fall of ``rst_n`` reaches the unit
+                                                                                           reset registers through the synchronizer's
+                                                                                           clear arc, which is then timed as an ordinary
+                                                                                           input path with setup and hold against each
+                                                                                           register's own clock edge, so the fall is
+                                                                                           taken at the first edge after the port falls
+``set_max_delay -ignore_clock_latency``  1,683.4 ps (two core     10 ns                    asserted at any time. In func the bound covers
+from ``rst_n``                           periods), to the                                  the synchronizer's own pins, where no edge
+                                         synchronizer only                                 captures the fall or the release: one period
+                                                                                           for the mean clock arrival and the budget, and
+                                                                                           one for the path. In shift it reaches the
+                                                                                           registers straight from the port
+``set_false_path -hold`` from            ``rst_n`` to its         both resets              asynchronous assertion and release, so no hold
+``rst_n`` and ``apb_presetn``            synchronizer, and                                 relation
+                                         ``apb_presetn``
+``set_max_delay -ignore_clock_latency``  10 ns                    10 ns                    asserted at any time. Every path, the clear arc
+from ``apb_presetn``                                                                       to the APB unit reset register too, within one
+                                                                                           APB period, which ends before the first
+                                                                                           ``apb_pclk`` edge at that register
 ``set_max_delay -ignore_clock_latency``  841.7 ps                 10 ns                    the clocks are asynchronous and every crossing
 between ``clk`` and ``apb_pclk``, both                                                     ends on a synchronizer or on data held stable
 ways                                                                                       until a synchronized handshake arrives, so each
@@ -353,7 +371,7 @@ static drop, VSS               7.37 mV (1.05%)     7.37 mV (1.05%)
 =============================  ==================  ==================
 
 The 33 new flops are on the ``clk`` chains, two or three at the head of
-each, so those chains hold 1,566 or 1,567 flops; chain 15 still holds 410.
+each, so those chains hold 1,566 or 1,567 flops, and chain 15 is as in 1.0.
 
 9. Known limits
 ===============

@@ -56,9 +56,10 @@ In functional mode ``test_mode`` and ``scan_en`` are 0.
 
 A block is nine beats: one header beat (``bi_header`` = 1) and eight row beats
 (``bi_header`` = 0), rows 0 to 7 from the top. A beat transfers in a cycle in
-which ``bi_valid`` and ``bi_ready`` are both high. In a row beat, sample j
-(column j, from the left) is ``bi_data[8j+7:8j]``. The header fields are
-given below. ``bi_data[63:32]`` of a header beat is ignored.
+which ``bi_valid`` and ``bi_ready`` are both high. ``bi_valid`` may fall, and
+``bi_header`` and ``bi_data`` may change, before a beat is taken. In a row
+beat, sample j (column j, from the left) is ``bi_data[8j+7:8j]``. The header
+fields are given below. ``bi_data[63:32]`` of a header beat is ignored.
 
 =============  ======  =====================================================
 Field          Bits    Meaning
@@ -96,22 +97,26 @@ for a restart point
 A header is an abort when the block opened by the previous header has
 received fewer than eight rows, none included. An
 aborted block is counted only in HDR_ABORTS. A block dropped while waiting
-for a restart point is counted once in RESYNC_DROPS, when its eighth row is
-accepted.
+for a restart point is counted once in RESYNC_DROPS, at its eighth row. A
+count steps when the block input takes the beat from its two-beat input
+buffer, which holds beats while a complete block waits to start.
 
 The block input waits for a restart point after a core reset and after a
 discarded block. A restart point is a header with both ``top`` and ``left``
 at 0 (the first block of a tile). Blocks before it are dropped, because their
 neighbours would come from lost or stale reconstructions. Upstream must
-therefore restart at a tile's first block after a core reset.
+therefore restart at a tile's first block after a core reset. The header that
+aborts a block can itself be the restart point.
 
 3. Result-out
 =============
 
 Each block sends one packet of nine 192-bit beats, in block order. A beat
 transfers in a cycle in which ``ro_valid`` and ``ro_ready`` are both high;
-``ro_valid`` may be low between beats of a packet. ``ro_first`` is set on beat
-0 and ``ro_last`` on beat 8. The beats are given below.
+``ro_valid`` may be low between beats of a packet. Once ``ro_valid`` is high
+it stays high, and ``ro_data``, ``ro_first`` and ``ro_last`` hold, until the
+beat is taken, except in a core reset. ``ro_first`` is set on beat 0 and
+``ro_last`` on beat 8. The beats are given below.
 
 =====  ====================================================================
 Beat   ``ro_data``
@@ -184,7 +189,9 @@ Offset         Name            Access  Side   Fields
 0x014          HDR_ABORTS      RO      core   headers received inside a block
 0x018          ORPHAN_ROWS     RO      core   row beats received outside a block
 0x01C          RESYNC_DROPS    RO      core   blocks dropped while waiting for a restart
-0x020          LAST_SLOT       RO      core   bits 3:0 cost-table slot of the last decided block
+0x020          LAST_SLOT       RO      core   bits 3:0 cost-table slot of the last decided
+                                              block, 0 until the first block after a core
+                                              reset is decided
 0x024          SPLITS          RO      core   blocks split into four 4x4 leaves since core
                                               reset (release 1.1, unmapped in 1.0)
 0x100 + 16 s   SEG_QMUL        RW      APB    bits 15:0 qmul_dc, 31:16 qmul_ac of segment s
@@ -198,7 +205,8 @@ Offset         Name            Access  Side   Fields
 The reset values of every segment are qmul_dc = qmul_ac = 1024, dq_dc = dq_ac
 = 64, round = 128 and lambda = 64. The counters are 32 bits and wrap. An
 access to any other offset, and a write to a read-only register, completes
-with ``apb_pslverr`` and changes nothing; such a read returns 0.
+with ``apb_pslverr`` and changes nothing; such a read returns 0. A read of
+COMMIT returns 0 without error and commits nothing.
 
 SPLITS counts the blocks decided with ``split`` = 1 in the decision word
 (3.1), which are those with ``cost4 < cost8``. For such a block it steps in
@@ -236,14 +244,17 @@ synchronizer on their own clock. Each must be held low for at least four
 Event                          Outcome
 =============================  ===================================================================
 core reset alone               pipeline, staging buffer, stores' state and counters cleared;
-                               ``bi_ready`` and ``ro_valid`` low from the second ``clk`` edge
-                               after ``rst_n`` falls until the synchronized reset ends; a beat
-                               offered in that window is not taken; a packet cut short is not
-                               resumed; configuration copies to reset values; the block input
-                               waits for a restart point; pass-through unaffected
-APB reset alone                segment registers to reset values; an APB transfer in progress is
-                               abandoned; the core keeps its working and pending copies and
-                               traffic continues
+                               a beat offered at the second rising ``clk`` edge after ``rst_n``
+                               falls, or later, is not taken, and ``ro_valid`` is low at that
+                               edge; ``bi_ready`` and ``ro_valid`` stay low until the
+                               synchronized reset ends; a packet cut short is not resumed;
+                               configuration copies to reset values; the block input waits for
+                               a restart point; pass-through unaffected
+APB reset alone                segment registers to reset values; the core keeps its working
+                               and pending copies and traffic continues; an APB transfer in
+                               progress is abandoned, and a transfer that the master still
+                               holds when the reset ends is then taken as a new transfer, so a
+                               held COMMIT commits the reset values
 APB transfer to a core-side    completes with ``apb_pslverr`` (read data 0)
 register during core reset
 APB transfer while the APB     ``apb_pready`` is low until the synchronized APB reset ends, then

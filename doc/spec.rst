@@ -206,8 +206,11 @@ results to ``r`` = 16 bits, in the row and in the column pass. Rotations are
 not clamped; the specification gives only a conformance range for them, and
 the levels of this block can exceed it (for example with a large ``dq_ac``),
 so rotation outputs are kept exact. With inputs within 16 bits the stored
-values lie within +-65536, the ADST4 product sums below 2^29 and the sums
-ahead of each ``Round2(., 12)`` below 2^30 in magnitude.
+values lie within about +-87,600 (18 bits signed), which only the inverse
+ADST4 (section 7.13.2.6) reaches. Those of the DCT kernels lie within +-46,341
+and those of the 8-point identity within +-65,536. The ADST4 product sums stay
+below 2^29 and the sums ahead of each ``Round2(., 12)`` below 2^30 in
+magnitude.
 
 2.6 Cost and decision
 ---------------------
@@ -634,17 +637,8 @@ There are 16 chains, with ``scan_in[i]`` and ``scan_out[i]`` for chain i.
 Chains 0 to 14 hold the ``clk`` domain, balanced to within one flop, and
 chain 15 holds the ``apb_pclk`` domain, so no chain crosses a clock. The
 chains are stitched after global placement, by location, with the two stages
-of each ``txs_sync`` next to each other. The chain lengths of the present
-placement (``make global_place``) are given below.
-
-============  ==========  =======
-Chains        Clock       Flops
-============  ==========  =======
-0 to 9        clk         1156
-10 to 14      clk         1155
-15            apb_pclk    406
-all           both        17,741
-============  ==========  =======
+of each ``txs_sync`` next to each other. The chain lengths of the final
+layout are given in section 5 of the integration notes.
 
 5. Schedule
 ===========
@@ -864,7 +858,11 @@ period of 576. The top-level testbench's workload measures 574 cycles
 design,bench``). A block in the same block column as the block before it
 starts 4 cycles later, because it reads its top edge only after that block's
 bottom row is written (6.2), so it takes 578 cycles. That happens only in a
-frame one block wide, whose rate is far below the target.
+frame or a tile column one block wide. AV1 allows such a tile column only as
+the last of a frame whose width exceeds a multiple of the superblock size by
+at most 8 samples, so only one block column of a frame can be such a tile.
+A frame of C block columns therefore averages at most 574 + 4 / C cycles a
+block, within 576 for any frame two or more blocks wide.
 
 The 8-point depths set both how long an 8x8 candidate holds its banks and how
 far the inverse slots of its row pass trail the forward slots. The table below
@@ -995,12 +993,13 @@ the block starts, so the top-left sample is kept in a register (2.2.1).
 6.3 Cost table
 --------------
 
-Block n of the core's count since reset uses slot ``s = n mod 14``, words
-``18 s`` to ``18 s + 17``. Each word holds two 32-bit costs, the first in
-bits 31:0. Words 0 to 3 hold the 8x8 candidates' costs in type order, and
-word 3 holds the block tag in bits 39:32 of its upper half, with zeros above.
-Words 4 to 17 hold the 28 leaf costs, leaf 0 type 0 first. The port is driven
-by ``txs_apb`` on ``clk``, and its use is given below.
+Block n of the core's count since reset (n = 0 for the first block decided
+after the reset) uses slot ``s = n mod 14``, words ``18 s`` to ``18 s + 17``.
+Each word holds two 32-bit costs, the first in bits 31:0. Words 0 to 3 hold
+the 8x8 candidates' costs in type order, and word 3 holds the block tag in
+bits 39:32 of its upper half, with zeros above. Words 4 to 17 hold the 28 leaf
+costs, leaf 0 type 0 first. The port is driven by ``txs_apb`` on ``clk``, and
+its use is given below.
 
 =====================  ===========================================================
 Access                 Timing
@@ -1297,7 +1296,7 @@ and launching scan flops to RVT. Leakage recovery to RVT has not been run.
 11. Size
 ========
 
-The present synthesis (``make synth`` at commit ``aa35a8b``, ``LANES`` = 4)
+The synthesis of run 16 (``make synth`` at commit ``aa35a8b``, ``LANES`` = 4)
 gave the figures below, from ``synth_stat.txt``. The outline of section 7
 was sized from the synthesis at RTL freeze, which had 124,074 cells and
 22,721 flops. Since then the synthesis steps have changed only in how
@@ -1325,8 +1324,8 @@ for nothing else (``make unit-size``, which writes ``doc/unit_size.rst``).
 The planning estimate was 50,000 cells and about 7,000 um2 of standard
 cells. The netlist has about 2.5 times that count and 2.5 times that area
 (17,205.7 um2 of standard cells by Liberty), and the table shows where. Its
-22,674 flops alone are 45% of the estimated count, and at 6,612 um2 they
-take almost the whole estimated area. About 4,900 of them are the
+flops alone are 45% of the estimated count, and at 6,612 um2 they take
+almost the whole estimated area. About 4,900 of them are the
 transpose banks, and most of the others are the pipeline stages of the
 engines, the quantizer and the decision unit: each 16x16 multiply and each
 12-bit rotation takes two stages, and review row R16 split four more

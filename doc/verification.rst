@@ -201,9 +201,10 @@ below.
 =============================================  ==============================================================
 Case                                           Reading tested
 =============================================  ==============================================================
-``bi_ready`` and ``ro_valid`` during a core    low from the third rising edge after ``rst_n`` falls (the
-reset                                          synchronizer output and the unit reset register take two) until
-                                               one edge after ``rst_n`` rises
+``bi_ready`` and ``ro_valid`` during a core    low at the third and later rising edges after ``rst_n`` falls,
+reset                                          until one edge after ``rst_n`` rises. Section 6 of the
+                                               interface specification fixes the second edge, which the reset
+                                               monitor leaves unchecked
 header inside a block, then a header that is   the new block is dropped and counted in RESYNC_DROPS, because
 no restart point                               the input waits for a restart point after a discarded block
 header directly after a header                 counted in HDR_ABORTS
@@ -228,12 +229,13 @@ reset in test mode                             rises, because the port is then t
 ==============
 
 The bench never raises ``scan_en``, so scan shift is left to the scan shift
-simulation. The bench does not read the write-only COMMIT register, whose read outcome is
-not specified. It does not check that ``ro_valid`` and ``ro_data`` hold while
-``ro_ready`` is low, which the interface specification does not require. It
-reads no cost-table slot while a block rewrites it (the order is free there)
-and no slot that no block has written since the last core reset. The counters
-do not wrap in any run.
+simulation. The bench does not read the write-only COMMIT register, so the
+outcome of such a read (interface specification, section 5) is not tested. It
+does not check that ``ro_valid``, ``ro_data``, ``ro_first`` and ``ro_last``
+hold while ``ro_ready`` is low (interface specification, section 3). It reads
+no cost-table slot while a block rewrites it (the order is free there) and no
+slot that no block has written since the last core reset. The counters do not
+wrap in any run.
 
 7. Mutation check
 =================

@@ -27,7 +27,7 @@ measured so far. The RTL is frozen at commit `926cf76`.
 | Pass-through latency | exactly 2 cycles | 2 cycles on the RTL and the final netlist | `tests/latency/run.sh` in `make signoff`, runs/21 | `88110dd` |
 | Cells | about 50,000 (estimate) | 122,955 synthesized; 145,904 placed cells in the final layout (units in `doc/unit_size.rst`) | `make signoff`, runs/21 | `88110dd` |
 | Outline | 1.2:1 at 53%, die at most 47,045 um2 | 232.416 x 194.400 um core (die 47,044.2 um2), 52.62% at the floorplan, 59.7% in the final layout | `check_floorplan`, `make signoff`, runs/21 | `88110dd` |
-| Scan | 16 chains, clk chains within one flop | 15 chains of 1,564 to 1,565 flops on clk, 410 on apb_pclk; all 16 flushed on the final netlist (23,873 flops) | `check_floorplan`, `check-scan`, runs/21 | `88110dd` |
+| Scan | 16 chains, clk chains within one flop | chains 0 to 14 on clk within one flop of each other, chain 15 on apb_pclk; all 16 flushed on the final netlist (lengths in `doc/integration.rst`, section 5) | `check_floorplan`, `check-scan`, runs/21 | `88110dd` |
 | Port budgets | 300, 420 and 460 ps, 4 ns on APB | in the SDC; sdc, constrained and exceptions pass | `make signoff`, runs/21 | `88110dd` |
 | Port-register skew | <= 30 ps from the mean | none beyond 30 ps at any corner (pt_* from -8.5 to +8.2 ps at SS, the latest apb_pclk port register +28.2 ps); 28.2 ps by sign-off | `report-clock`, `make signoff`, runs/21 | `88110dd` |
 | Fanout | <= 32 loads a flop | worst 30 after placement (`u_decide.s1_tag[8]_reg`, kept for the rtl check) | `check_fanout`, runs/21 | `88110dd` |
@@ -167,7 +167,7 @@ commit `a5911ef` (runs/24_eco1_layout.rst); run 24 was the first layout.
 | Cells added, removed | at most 634 added (goal) | 609 added, 339 removed, 0 resized | |
 | Nets rerouted | at most 1,122 (goal) | 1,711 | |
 | Cells | about 50,000 (estimate) | 146,174 in the final layout, 33 flops more | 145,904 |
-| Scan | 16 chains, `clk` chains within one flop | 1,566 to 1,567 flops on the `clk` chains, 410 on chain 15; all flushed | 1,564 to 1,565, 410 |
+| Scan | 16 chains, `clk` chains within one flop | 1,566 to 1,567 flops on the `clk` chains, chain 15 as in 1.0; all flushed | `doc/integration.rst`, section 5 |
 | Equivalence and RTL | pass | equiv and rtl pass against the patched synthesis and RTL | pass |
 | Project checks | pass | floorplan, SLVT share (0.64%), report-clock, four-state, scan flush, latency (102 cycles) and views pass; fanout fails | pass |
 
