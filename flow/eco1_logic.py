@@ -23,6 +23,12 @@ SCAN_BUFFER = "BUFx2_ASAP7_75t_L"
 ISOLATE_BUFFER = "BUFx4f_ASAP7_75t_L"
 ISOLATE_LOADS = 4
 
+# The specification's load limit of a flop, counted through buffers and
+# inverters as the fanout check counts it
+LOAD_LIMIT = 32
+COPY_LOADS = 28
+TRANSPARENT = re.compile(r"^(BUF|HB\d|INV|CKINVDC)x")
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 TIE = re.compile(r"^TIE(HI|LO)")
 SUPPLY = {"VDD", "VSS"}
@@ -688,25 +694,101 @@ class Patch:
     def isolate(self):
         """A 1.0 net that takes several new loads drives them through a
         buffer of its own, so its slew stays near the 1.0 value and the
-        repair, which may not touch its 1.0 loads, can size the new side."""
+        repair, which may not touch its 1.0 loads, can size the new side.
+        Where the net is a flop's output and the new loads would take the
+        flop over its load limit, a new copy of the flop drives them."""
         new_loads = defaultdict(list)
         for inst, (master, pins, _) in self.new_insts.items():
             for pin, net in pins.items():
                 if pin in ("QN", "Y", "CLK", "SE", "SI") or net.startswith("eco1_n"):
                     continue
                 new_loads[net].append((inst, pin))
-        count = 0
+        # Loads of each new net, for the leaf count through new buffers
+        self.net_loads = defaultdict(list)
+        for inst, (master, pins, _) in self.new_insts.items():
+            for pin, net in pins.items():
+                if pin not in ("QN", "Y"):
+                    self.net_loads[net].append(inst)
+        for inst, pin, net in self.reconnect:
+            self.net_loads[net].append(inst)
+        buffers = 0
+        self.register_copies = []
+        self.copy_of = {}
         for net, loads in sorted(new_loads.items()):
             if len(loads) < ISOLATE_LOADS:
                 continue
-            count += 1
-            buffer = f"eco1_b{count}"
+            register = self.register_driver(net)
+            weights = [self.leaf_weight(inst) for inst, _ in loads]
+            if register is not None and leaf_loads(self.block.findNet(net)) + sum(weights) > LOAD_LIMIT:
+                # Copies share the loads by position, each within COPY_LOADS
+                count = -(-sum(weights) // COPY_LOADS)
+                ranked = sorted(zip(loads, weights), key=lambda item: self.position[item[0][0]])
+                share = sum(weights) / count
+                groups = [[]]
+                taken = 0
+                for load, weight in ranked:
+                    if groups[-1] and taken + weight > share * len(groups) and len(groups) < count:
+                        groups.append([])
+                    groups[-1].append(load)
+                    taken += weight
+                for group in groups:
+                    output = self.new_net()
+                    name = self.copy_register(register, output)
+                    self.position[name] = mean([self.position[inst] for inst, _ in group])
+                    for inst, pin in group:
+                        self.new_insts[inst][1][pin] = output
+                continue
             output = self.new_net()
-            self.new_insts[buffer] = [ISOLATE_BUFFER, {"A": net, "Y": output}, buffer]
+            buffers += 1
+            name = f"eco1_b{buffers}"
+            self.new_insts[name] = [ISOLATE_BUFFER, {"A": net, "Y": output}, name]
+            self.position[name] = mean([self.position[inst] for inst, _ in loads])
             for inst, pin in loads:
                 self.new_insts[inst][1][pin] = output
-            self.position[buffer] = mean([self.position[inst] for inst, _ in loads])
-        print(f"eco1_logic.py: {count} buffers between 1.0 nets and their new loads")
+        print(f"eco1_logic.py: {buffers} buffers between 1.0 nets and their new loads, "
+              f"{len(self.register_copies)} register copies")
+
+    def leaf_weight(self, inst, depth=0):
+        """Loads that a new cell stands for: one, or through a buffer or an
+        inverter the loads of its output."""
+        if inst not in self.new_insts:
+            return 1
+        master, pins, _ = self.new_insts[inst]
+        if not TRANSPARENT.match(master) or "Y" not in pins or depth > 16:
+            return 1
+        return max(1, sum(self.leaf_weight(load, depth + 1) for load in self.net_loads.get(pins["Y"], [])))
+
+    def register_driver(self, net):
+        """The 1.0 scan flop whose output is the net, if any."""
+        for iterm in self.block.findNet(net).getITerms():
+            if iterm.isOutputSignal() and iterm.getInst().getMaster().getName() == self.scan_flop:
+                return iterm.getInst()
+        return None
+
+    def copy_register(self, register, output):
+        """A new flop beside the 1.0 copies of a register, on the same data
+        and clock; the stitch gives it a clock leaf and a chain place."""
+        base = re.sub(r"_copy\d+$", "", register.getName())
+        names = [inst if isinstance(inst, str) else inst.getName() for inst in self.copies.get(base, [])]
+        numbers = [int(re.search(r"(\d+)$", other).group(1)) for other in names]
+        name = f"{base}_copy{max(numbers, default=0) + 1}"
+        self.copies[base].append(name)
+        plain = base.replace("\\[", "[").replace("\\]", "]")
+        if plain not in self.netlist.cells:
+            raise SystemExit(f"eco1_logic.py: register {plain} is not in the 1.1 netlist")
+        copy = plain + name[len(base):]
+        # The data net as the patch leaves it, if the register's D changed
+        data = register.findITerm("D").getNet().getName()
+        for inst, pin, net in self.reconnect:
+            if inst == register.getName() and pin == "D":
+                data = net
+        self.touched.add(data)
+        self.new_insts[name] = [self.scan_flop, {"D": data, "QN": output}, copy]
+        self.copy_of[name] = self.block.findInst(base)
+        self.clock_net[copy] = self.netlist.resolve(self.netlist.cells[plain][1]["CLK"][0])
+        self.register_copies.append(copy)
+        print(f"eco1_logic.py: {copy} drives the new loads of {register.getName()}")
+        return name
 
     def stitch(self):
         """New flops at the head of the clk chains, which stay within one flop."""
@@ -729,6 +811,16 @@ class Patch:
                 leaves[clock] = {pin: self.leaf_table([peer.findITerm(pin).getNet() for peer in peers])
                                  for pin in ("CLK", "SE")}
             point = self.position[flop]
+            if flop in self.copy_of:
+                # A register copy takes its original's clock and scan-enable
+                # leaves, so that it is clocked as the original is
+                for pin in ("CLK", "SE"):
+                    leaf = self.copy_of[flop].findITerm(pin).getNet().getName()
+                    self.new_insts[flop][1][pin] = leaf
+                    self.touched.add(leaf)
+                print(f"eco1_logic.py: {flop} clock {self.new_insts[flop][1]['CLK']}, "
+                      f"scan enable {self.new_insts[flop][1]['SE']}, as its original")
+                continue
             for pin in ("CLK", "SE"):
                 table = leaves[clock][pin]
                 open_leaves = [name for name, (count, points) in table["nets"].items() if count < table["cap"]]
@@ -741,7 +833,8 @@ class Patch:
             print(f"eco1_logic.py: {flop} clock {self.new_insts[flop][1]['CLK']}, "
                   f"scan enable {self.new_insts[flop][1]['SE']}")
         chains = []
-        for index in range(15):
+        members_of = {}
+        for index in range(16):
             net = self.block.findBTerm(f"scan_in[{index}]").getNet()
             first = None
             length = 0
@@ -752,18 +845,33 @@ class Patch:
                 if first is None:
                     first = following
                 length += 1
+                members_of[following.getInst().getName()] = index
                 net = following.getInst().findITerm("QN").getNet()
             chains.append([index, length, first])
-        total = sum(length for _, length, _ in chains) + len(new_flops)
-        base, extra = divmod(total, len(chains))
-        ordered = sorted(chains, key=lambda chain: -chain[1])
+
+        # Copies of apb_pclk registers go at the head of chain 15, the rest
+        # are spread over the clk chains 0 to 14 to keep them balanced
+        apb_flops = [flop for flop in new_flops
+                     if flop in self.copy_of and members_of.get(self.copy_of[flop].getName()) == 15]
+        core_flops = [flop for flop in new_flops if flop not in apb_flops]
+        core_chains = chains[:15]
+        total = sum(length for _, length, _ in core_chains) + len(core_flops)
+        base, extra = divmod(total, len(core_chains))
+        ordered = sorted(core_chains, key=lambda chain: -chain[1])
         finals = {chain[0]: base + (1 if position < extra else 0) for position, chain in enumerate(ordered)}
-        queue = sorted(new_flops, key=lambda flop: self.position[flop])
-        for index, length, first in sorted(chains, key=lambda chain: location(chain[2].getInst())):
+        finals[15] = chains[15][1] + len(apb_flops)
+        queues = {index: [] for index in range(16)}
+        queues[15] = sorted(apb_flops, key=lambda flop: self.position[flop])
+        queue = sorted(core_flops, key=lambda flop: self.position[flop])
+        for index, length, first in sorted(core_chains, key=lambda chain: location(chain[2].getInst())):
             count = finals[index] - length
             if count < 0:
                 raise SystemExit(f"eco1_logic.py: chain {index} would need {count} flops")
-            members = [queue.pop(0) for _ in range(count)]
+            queues[index] = [queue.pop(0) for _ in range(count)]
+        if queue:
+            raise SystemExit(f"eco1_logic.py: {len(queue)} new flops left without a chain")
+        for index, length, first in chains:
+            members = queues[index]
             if not members:
                 continue
             head_net = first.getNet().getName()
@@ -779,10 +887,8 @@ class Patch:
             self.new_insts[buffer] = [SCAN_BUFFER, {"A": self.new_insts[members[-1]][1]["QN"], "Y": net}, buffer]
             self.position[buffer] = location(first.getInst())
             self.chain_edits.append((first.getInst().getName(), net))
-            print(f"eco1_logic.py: chain {index} {length} + {count} flops, head {first.getInst().getName()}")
+            print(f"eco1_logic.py: chain {index} {length} + {len(members)} flops, head {first.getInst().getName()}")
         self.chain_lengths = {index: finals[index] for index, _, _ in chains}
-        if queue:
-            raise SystemExit(f"eco1_logic.py: {len(queue)} new flops left without a chain")
 
     def leaf_table(self, nets):
         """Sink count and sink points of each leaf net, and the largest count."""
@@ -868,14 +974,38 @@ def write_except(path, patch, new_registers):
     """Names for the [frozen] table: the cells that the patch adds or removes."""
     plain = [name.replace("\\[", "[").replace("\\]", "]") for name in patch.removed]
     lines = ["# Generated by flow/eco1_logic.py: the cells that the release 1.1 patch",
-             "# removes, and the new flops that join the clock tree. Other added",
+             "# removes, and the new flops and register copies that join the clock",
+             "# tree. Other added",
              "# cells change nothing that [frozen] keeps.",
              "[frozen]",
              "except = ["]
-    names = sorted(new_registers) + sorted(plain)
+    names = sorted(new_registers) + sorted(patch.register_copies) + sorted(plain)
     lines += [f'  "{name}",' for name in names]
     lines.append("]")
     open(path, "w").write("\n".join(lines) + "\n")
+
+
+def leaf_loads(net):
+    """Signal loads that a net reaches through buffers and inverters."""
+    loads = 0
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        loads += sum(1 for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT")
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            if TRANSPARENT.match(master.getName()):
+                pending += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal()]
+            elif iterm.getMTerm().getSigType() != "CLOCK" and iterm.getMTerm().getName() not in ("SI", "SE") \
+                    and not (master.isBlock() and iterm.getMTerm().getName() == "clk"):
+                loads += 1
+    return loads
 
 
 def mean(points):
