@@ -129,8 +129,8 @@ foreach register $registers {
   }
   puts [format "%-26s %-11s %-10s %9.1f %9.1f %9.1f %9.1f %9.1f %9s%s" \
     $name $port $kind $arrival $required $edge1 $margin $slack $hold $status]
-  if {![llength $worst] || $margin < [lindex $worst 0]} {
-    set worst [list $margin $name $port $edge1]
+  if {![llength $worst] || $slack < [lindex $worst 0]} {
+    set worst [list $slack $name $port $edge1 $margin]
   }
 }
 
@@ -139,9 +139,10 @@ foreach register $registers {
 # ----------------------------------------------------------------------------
 
 if {[llength $worst]} {
-  lassign $worst margin name port edge1
+  lassign $worst slack name port edge1 margin
   puts ""
-  puts "check_reset_bound: worst $name, edge 1 at $name/CLK [format %.1f $edge1] ps, required [format %.1f $margin] ps before it"
+  puts "check_reset_bound: worst $name, slack [format %.1f $slack] ps, edge 1 at $name/CLK [format %.1f $edge1] ps,\
+    required [format %.1f $margin] ps before it"
   report_checks -from [get_ports $port] -to [get_pins $name/D] -path_delay max \
     -format full_clock_expanded -fields {slew cap}
 }
