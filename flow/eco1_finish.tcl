@@ -172,9 +172,12 @@ puts "eco1_finish: repair_design held [llength $skipped] nets with a held load: 
 
 # Setup is repaired to 20 ps, because the route of the repaired nets cost
 # up to 15.6 ps against the repair's own estimate (-12.4 ps extracted for
-# +3.2 ps repaired). Hold keeps the flow's 2 ps.
+# +3.2 ps repaired). Hold keeps the flow's 2 ps. Gate cloning and buffer
+# removal are left out: on a 1.0 path within the margin (the core reset
+# fall to the unit reset registers) they connect a pin to a held 1.0 net
+# and stop the repair with ODB-0373.
 set eco1_setup_margin 20.0
-repair_timing -setup -setup_margin $eco1_setup_margin
+repair_timing -setup -setup_margin $eco1_setup_margin -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 eco_report "after repair"
 
