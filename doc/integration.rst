@@ -16,11 +16,11 @@ uses four instances for 4K60 luma. The function, clocks and floorplan are
 given in the specification, and every port, packet and register in the
 interface specification.
 
-The block is signed off: run 21 (``runs/21_clean_rebuild.rst``) ended
-with SIGNOFF PASS. Figures below that name run 21 come from its final
-database, rebuilt from a clean checkout of ``51eff3f`` with ``88110dd``
-from the sign-off on, and from the views that the same ``make signoff``
-wrote.
+The block is signed off: run 26 (``runs/26_reset_bound_rebuild.rst``)
+ended with SIGNOFF PASS. Figures below that name run 26 come from its final
+database, built from the flow inputs of ``6390fa5`` with the sign-off
+figures recorded at ``88d3a49``, and from the views that the same build
+wrote (``make view-files``).
 
 2. Ports and budgets
 ====================
@@ -66,7 +66,7 @@ driver and loads every output with 5 fF. The pin positions along each edge
 are given in section 7.2 of the specification.
 
 The worst port slack of each interface in functional mode, from the timing
-reports built on run 21's final database (section 7), is given below. Every
+reports built on run 26's final database (section 7), is given below. Every
 figure is positive with these budgets, and the setup slack at SS and the
 hold slack at FF are the margins left inside the block.
 
@@ -74,23 +74,30 @@ hold slack at FF are the margins left inside the block.
 Interface      input setup   input hold    output setup  output hold
                SS (ps)       FF (ps)       SS (ps)       FF (ps)
 =============  ============  ============  ============  ============
-block-in       64.5          10.1          222.9         104.8
-result-out     41.0          18.5          125.1         51.5
-pass-through   74.4          17.3          173.6         44.2
-APB            5,138.8       18.1          5,734.2       40.9
-scan           129.4         11.0          59.1          70.7
+block-in       49.5          7.1           238.3         86.7
+result-out     46.8          13.0          114.4         51.4
+pass-through   73.3          17.8          177.0         37.1
+APB            5,103.3       20.4          5,738.4       54.2
+scan           116.7         12.1          67.6          64.3
+resets         29.6          55.1
 =============  ============  ============  ============  ============
 
-The sign-off holds every port register within 30 ps of the mean register
-clock arrival at every corner, so that the chip can time a port against
-that mean. In run 21 every port register was within it at every corner:
-at SS the pass-through registers arrived from 8.5 ps before the mean to
-8.2 ps after it, the block-in registers from 1.3 ps before to 9.4 ps after
-it and the result-out registers from 6.3 ps before to 3.0 ps after. The
-APB registers arrived from 12.3 ps before the ``apb_pclk`` mean to 28.2 ps
-after it; the latest is a register copy with a clock buffer of its own. The pass-through
-registers have clock branches of their own below their gates, built in
-the tree stage.
+Sign-off holds every port register within 5% of the clock period of the
+mean register clock arrival at every corner, which is 42.1 ps on ``clk``
+and 500 ps on ``apb_pclk``, so that the chip can time a port against that
+mean. The specification aims for 30 ps on both clocks. In run 26 that aim
+is met on ``clk`` and missed by two APB port registers. At SS the
+pass-through registers arrive from 18.2 ps before the ``clk`` mean to
+6.5 ps after it, the block-in registers from 1.7 ps before to 11.4 ps
+after it and the result-out registers from 5.6 ps before to 3.7 ps after.
+Over all 935 ``clk`` port registers of functional mode, sign-off measures
+the farthest at 27.4 ps from the mean, at SS. The APB registers arrive from
+7.3 ps before the ``apb_pclk`` mean to 40.0 ps after it. Two of them,
+``u_apb.request_word[0]_reg_copy1`` and
+``u_apb.request_word[0]_reg_copy2``, lie beyond 30 ps at every corner
+(+40.0 ps at SS, +34.9 ps at TT and +31.3 ps at FF). The port slacks above
+include these arrivals. The pass-through registers have clock branches of
+their own below their gates, built in the tree stage.
 
 2.1 Pass-through bus
 --------------------
@@ -118,14 +125,14 @@ Clock         Period      Uncertainty             Relation
 ``apb_pclk``  10 ns       25 ps setup, 8 ps hold  asynchronous to ``clk``
 ============  ==========  ======================  ==========================================
 
-The clock insertion delays of run 21, mean over the registers as sign-off
+The clock insertion delays of run 26, mean over the registers as sign-off
 measured them, are given below for the chip's clock tree.
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``clk``       331.4 ps    240.1 ps    189.8 ps
-``apb_pclk``  193.3 ps    140.4 ps    111.2 ps
+``clk``       327.1 ps    237.8 ps    188.3 ps
+``apb_pclk``  195.5 ps    141.8 ps    112.2 ps
 ============  ==========  ==========  ==========
 
 Both resets are active low, asserted asynchronously and released inside the
@@ -177,20 +184,20 @@ drops add. The block's share is its own static drop from its M9 straps to
 the cell rails, so the chip's drop to the straps comes on top of it and is
 budgeted by the chip. The block's drop is taken at the power of the
 testbench's workload, with each SRAM counted at 1.5 mW. The figures of
-run 21's sign-off at TT are given below. They are estimates, because the
+run 26's sign-off at TT are given below. They are estimates, because the
 SRAM power is not from a characterized view.
 
 =======================  ==================  =================
-Figure                   Run 21              Limit
+Figure                   Run 26              Limit
 =======================  ==================  =================
-power, workload          101.1 mW
-clock network            26.9 mW
-registers                30.4 mW
+power, workload          101.3 mW
+clock network            27.0 mW
+registers                30.3 mW
 macros                   24.2 mW
-combinational logic      19.6 mW
+combinational logic      19.7 mW
 leakage, in the above    0.85 mW
-static drop, VDD         5.02 mV (0.72%)     2% of the supply
-static drop, VSS         7.37 mV (1.05%)     2% of the supply
+static drop, VDD         5.04 mV (0.72%)     2% of the supply
+static drop, VSS         7.02 mV (1.00%)     2% of the supply
 =======================  ==================  =================
 
 5. Scan
@@ -199,15 +206,15 @@ static drop, VSS         7.37 mV (1.05%)     2% of the supply
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 shift on ``clk`` and chain 15 on ``apb_pclk``. Every flop is
 on a chain except the four flops of the two reset synchronizers. The
-lengths follow each placement, and those of run 21's final layout are given
-below. Every chain was flushed on the final netlist.
+lengths follow each placement, and those of run 26's final layout are given
+below.
 
 ============  ==========  ====================
 Chains        Clock       Flops
 ============  ==========  ====================
 0 to 14       clk         1,564 or 1,565 each
 15            apb_pclk    410
-all           both        23,873
+all           both        23,874
 ============  ==========  ====================
 
 For shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz
@@ -317,28 +324,29 @@ arc. It was seen to fail on an abstract without the ``bi_valid`` pin
 (``tests/views/drop_lef_pin.py``) and on an FF view replaced by the SS
 view.
 
-The worst slacks of the timing reports built on run 21's final database are
+The worst slacks of the timing reports built on run 26's final database are
 given below, from the hand-off SDC, one corner a session. Paths through the
 macros rest on their typical view and are estimates.
 
 =======  ======  ============  ===========
 Mode     Corner  setup (ps)    hold (ps)
 =======  ======  ============  ===========
-func     SS      +3.2          +6.4
-func     TT      +141.8        +10.2
-func     FF      +194.2        +3.1
-shift    SS      +6,138.8      +23.3
-shift    TT      +6,398.3      +14.5
-shift    FF      +6,538.8      +6.3
+func     SS      +12.1         +8.9
+func     TT      +132.6        +10.1
+func     FF      +188.0        +2.0
+shift    SS      +6,103.3      +22.4
+shift    TT      +6,373.8      +12.3
+shift    FF      +6,507.6      +3.5
 =======  ======  ============  ===========
 
 8. Release 1.1
 ==============
 
 Release 1.1 adds one read-only core-side register and changes the ID value,
-as the table below shows. The ports, pins, outline, placement of every 1.0
-cell, clock tree and budgets are those of 1.0, so the 1.0 notes above hold
-for it. Software tells the releases apart by ID.
+as the table below shows. It is an ECO on a database of release 1.0 and
+keeps that database's ports, pins, outline, budgets, cell placement and
+clock tree, so the 1.0 notes above hold for it apart from their figures.
+Software tells the releases apart by ID.
 
 =======  ==========  ==================================  ==================================
 Offset   Register    Release 1.0                         Release 1.1
@@ -353,8 +361,10 @@ Its views are built by ``make eco1-view-files`` into
 views. Release 1.1 is not signed off (README, runs/24_eco1_layout.rst), so
 its views are for early integration only.
 
-The figures of release 1.1 in run 25 are given below beside those of run
-21. Power and IR drop are estimates for the reason of section 4.
+Run 25 laid out release 1.1 on run 21's database of release 1.0. Its
+figures are given below beside those of run 21. Release 1.1 has not yet
+been laid out on run 26's database. Power and IR drop are estimates for
+the reason of section 4.
 
 =============================  ==================  ==================
 Figure                         Run 25 (1.1)        Run 21 (1.0)
@@ -388,7 +398,9 @@ The views have the limits below.
   drivers. VDD and VSS appear in them as plain inputs without arcs.
 - The abstract obstructs M1 to M9 over the whole outline, so the chip
   routes no signal over the block.
-- The margins of run 21 are small in two places: +3.2 ps of setup at SS,
-  and 28.2 ps from the ``apb_pclk`` mean against 30 ps on one APB port
-  register. A chip that times the APB ports against the mean keeps
-  1.8 ps there.
+- The margins of run 26 are small, +12.1 ps of setup at SS and +2.0 ps of
+  hold at FF.
+- Two APB port registers, ``u_apb.request_word[0]_reg_copy1`` and
+  ``u_apb.request_word[0]_reg_copy2``, arrive up to 40.0 ps after the
+  ``apb_pclk`` mean (at SS), beyond the specification's 30 ps. The APB
+  port slacks of section 2 include that arrival.

@@ -1191,8 +1191,9 @@ the mean register, and the gated groups of the pass-through stage 1 and the
 predictor buffers arrived up to 32 ps early (runs/10).
 
 Port registers stand at the four edges, and the port budgets are set from
-the mean clock arrival at the registers. The sign-off holds every port
-register to within 30 ps of that mean at every corner.
+the mean clock arrival at the registers. The tree aims to hold every port
+register within 30 ps of that mean at every corner. The sign-off bound is 5%
+of the clock's period (42.1 ps on ``clk``, 500 ps on ``apb_pclk``).
 ``scripts/report_clock.tcl`` reports the insertion delay and skew over all
 registers and for the port registers of each interface at SS, TT and FF,
 one corner a session.

@@ -176,8 +176,34 @@ puts "eco1_finish: repair_design held [llength $skipped] nets with a held load: 
 # removal are left out: on a 1.0 path within the margin (the core reset
 # fall to the unit reset registers) they connect a pin to a held 1.0 net
 # and stop the repair with ODB-0373.
+# Where the setup repair still wants a held 1.0 net (RSZ-3006, ODB-0373),
+# that net is held for good and the repair runs again, as for repair_design.
 set eco1_setup_margin 20.0
-repair_timing -setup -setup_margin $eco1_setup_margin -skip_gate_cloning -skip_buffer_removal
+for {set attempt 1} {$attempt <= $eco_design_attempts} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    repair_timing -setup -setup_margin $eco1_setup_margin -skip_gate_cloning -skip_buffer_removal
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Failed to insert buffer before loads for net (\S+)} $text -> held_net]
+      && ![regexp {connect iterm to dont_touch net (\S+)} $text -> held_net]} {
+    error "eco1_finish: repair_timing stopped: $message"
+  }
+  set net [$block findNet $held_net]
+  if {[$net isDoNotTouch] && [lsearch -exact $skipped $held_net] >= 0} {
+    error "eco1_finish: repair_timing stopped again on held net $held_net"
+  }
+  $net setDoNotTouch 1
+  lappend frozen_nets $net
+  lappend skipped $held_net
+  puts "eco1_finish: repair_timing held $held_net"
+  if {$attempt == $eco_design_attempts} {
+    error "eco1_finish: repair_timing still stopped after $eco_design_attempts attempts: $skipped"
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 eco_report "after repair"
 
