@@ -720,17 +720,24 @@ class Patch:
             register = self.register_driver(net)
             weights = [self.leaf_weight(inst) for inst, _ in loads]
             if register is not None and leaf_loads(self.block.findNet(net)) + sum(weights) > LOAD_LIMIT:
-                # Copies share the loads by position, each within COPY_LOADS
-                count = -(-sum(weights) // COPY_LOADS)
-                ranked = sorted(zip(loads, weights), key=lambda item: self.position[item[0][0]])
-                share = sum(weights) / count
-                groups = [[]]
-                taken = 0
-                for load, weight in ranked:
-                    if groups[-1] and taken + weight > share * len(groups) and len(groups) < count:
-                        groups.append([])
-                    groups[-1].append(load)
-                    taken += weight
+                # A new buffer or inverter heavier than COPY_LOADS is split
+                # into parts first, so that no copy passes the limit
+                for load, weight in list(zip(loads, weights)):
+                    if weight > COPY_LOADS:
+                        loads.extend(self.split_driver(load[0], weight))
+                weights = [self.leaf_weight(inst) for inst, _ in loads]
+                # Copies share the loads, heaviest first, each within
+                # COPY_LOADS
+                groups = []
+                for load, weight in sorted(zip(loads, weights), key=lambda item: (-item[1], item[0])):
+                    for group in groups:
+                        if group[0] + weight <= COPY_LOADS:
+                            group[0] += weight
+                            group[1].append(load)
+                            break
+                    else:
+                        groups.append([weight, [load]])
+                groups = [members for _, members in groups]
                 for group in groups:
                     output = self.new_net()
                     name = self.copy_register(register, output)
@@ -747,6 +754,40 @@ class Patch:
                 self.new_insts[inst][1][pin] = output
         print(f"eco1_logic.py: {buffers} buffers between 1.0 nets and their new loads, "
               f"{len(self.register_copies)} register copies")
+
+    def split_driver(self, inst, weight):
+        """Parts of a new buffer or inverter, each with its own output net
+        and a share of the loads; the added parts, with their input pin."""
+        master, pins, netlist_name = self.new_insts[inst]
+        output = pins["Y"]
+        input_pin = [pin for pin in pins if pin != "Y"][0]
+        sinks = [(other, pin) for other, (_, other_pins, _) in self.new_insts.items()
+                 for pin, net in other_pins.items() if net == output and pin not in ("QN", "Y")]
+        sinks += [(other, pin) for other, pin, net in self.reconnect if net == output]
+        parts = -(-weight // COPY_LOADS)
+        share = -(-len(sinks) // parts)
+        sinks.sort(key=lambda sink: self.position.get(sink[0]) or location(self.block.findInst(sink[0])))
+        added = []
+        for index in range(1, parts):
+            moved = sinks[index * share:(index + 1) * share]
+            if not moved:
+                break
+            name = f"{inst}_part{index}"
+            net = self.new_net()
+            self.new_insts[name] = [master, {input_pin: pins[input_pin], "Y": net}, netlist_name]
+            points = [self.position.get(other) or location(self.block.findInst(other)) for other, _ in moved]
+            self.position[name] = mean(points)
+            moved_set = set(moved)
+            for other, pin in moved:
+                if other in self.new_insts and self.new_insts[other][1].get(pin) == output:
+                    self.new_insts[other][1][pin] = net
+            self.reconnect = [(other, pin, net if (other, pin) in moved_set and old == output else old)
+                              for other, pin, old in self.reconnect]
+            self.net_loads[net] = [other for other, _ in moved]
+            self.net_loads[output] = [other for other in self.net_loads[output] if other not in {o for o, _ in moved}]
+            added.append((name, input_pin))
+        print(f"eco1_logic.py: {inst} split into {len(added) + 1} parts for {weight} loads")
+        return added
 
     def leaf_weight(self, inst, depth=0):
         """Loads that a new cell stands for: one, or through a buffer or an
