@@ -362,9 +362,9 @@ views. Release 1.1 is not signed off (README, runs/24_eco1_layout.rst), so
 its views are for early integration only.
 
 Run 25 laid out release 1.1 on run 21's database of release 1.0. Its
-figures are given below beside those of run 21. Release 1.1 has not yet
-been laid out on run 26's database. Power and IR drop are estimates for
-the reason of section 4.
+figures are given below beside those of run 21. Release 1.1 has no final
+layout on run 26's database (runs/26_reset_bound_rebuild.rst, section 7).
+Power and IR drop are estimates for the reason of section 4.
 
 =============================  ==================  ==================
 Figure                         Run 25 (1.1)        Run 21 (1.0)

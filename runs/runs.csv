@@ -69,3 +69,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 23_eco1_bench,bench,,,,,,,,release 1.1 bench and vectors: pass on the patched RTL; fail in all 10 runs on the 1.0 RTL (SPLITS and ID)
 24_eco1_layout,signoff,3.2,,3.0,,293,21961,,release 1.1 ECO first layout: SIGNOFF FAIL (25 passed; routing drc lvs electrical goals); 600 added 339 removed 0 moved; nets_rerouted 1367
 25_eco1_fixes,signoff,3.2,,2.7,,348,21962,146174,release 1.1 ECO with load buffers and rerouted nets over new cells: SIGNOFF FAIL (27 passed; routing drc goals record); 609 added; nets_rerouted 1711; fanout 69 on u_apb.request_word[0]_reg
+26_reset_bound_rebuild,signoff,12.1,0,2.0,,0,21939,145930,release 1.0 laid out again with the core reset fall timed to every unit reset register: SIGNOFF PASS (29 passed); reset worst +15.7 ps at SS; apb_pclk port registers up to +40.0 ps from the mean
+27_release,signoff_release,12.1,0,2.0,,0,21939,145930,signoff run --release on run 26's build at 51a413f: SIGNOFF PASS (30 passed; record and faults pass); 66 min
